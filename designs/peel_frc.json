@@ -1,0 +1,38 @@
+{
+  "top": "peel_frc",
+  "files": [
+    "rtl/frc_pkg.sv",
+    "rtl/frc_sram_256x128.sv",
+    "rtl/frc_sram_256x32.sv",
+    "rtl/frc_sram_64x256.sv",
+    "rtl/frc_sram_256x64.sv",
+    "rtl/frc_clock_gate.sv",
+    "rtl/frc_sync2.sv",
+    "rtl/frc_reset_sync.sv",
+    "rtl/frc_slice.sv",
+    "rtl/peel_frc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.11, "target_ns": 1.11},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "peel_frc_tb",
+    "files": ["tb/peel_frc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=l2stress", "+test=directed", "+test=core_reset", "+test=apb", "+test=flush"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/frc_ref_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64", "frc_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/peel_frc.sdc"]},
+  "goal": {"figure": "bench_quads_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
