@@ -1,0 +1,208 @@
+========================
+Peel-FRC design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show (DR-1 to DR-12). A second
+review of the corrected plan found six more (R2-1 to R2-6). The replacement of
+squash and replay by the spill reserve changed the architecture, and its row
+(AC-1) records the cases worked for it. Every fix below is in the Peel-FRC
+specification and the Peel-FRC interface.
+
+Covering runs are testbench runs (``test=...``), the protocol models run by
+``make model`` (tile protocol model, slice pipeline model), and run records
+under ``runs/``. A run marked "planned" does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - DR-1
+     - Steering on the link heads alone. Link 0 sends to slices 0, 1, 2, 3
+       and link 1 to 1, 0, 3, 2, repeating. Both heads wait for slices inside
+       their 2-cycle slot, so the block takes 4 quads in 3 cycles.
+     - high
+     - The link buffers form one pool. Each slice takes the oldest entry for
+       it, link 0 first on a tie.
+     - ``test=workload``, interleaved pattern, quads per 1,000 cycles
+       at least 1,980
+   * - DR-2
+     - A younger quad of one tile passes an older one. Slice 1 is busy, X
+       (slice 1) heads link 0 with Y (tile T, quad 5, red) behind it, and Z
+       (same quad, later, blue) heads link 1. Head-only arbitration takes Z
+       before Y and quad 5 ends red.
+     - high
+     - As DR-1. The oldest entry for the slice wins.
+     - ``test=directed``, this sequence against the reference model
+   * - DR-3
+     - Fill beats arrive faster than the banks can write them. A pointer beat
+       needs 4 write cycles and a spill beat 2. A tile with 64 expanded
+       pixels returned back to back leaves 22 beats with nowhere to go.
+     - high
+     - ``rx_`` has a ready. The top returns a response credit only when the
+       slice takes the beat, and a slice never makes fill acceptance wait on
+       its own requests.
+     - ``test=l2stress``, fully expanded tiles at full L2 rate, no
+       beat lost, data against the model
+   * - DR-4
+     - A fill brings expanded pixels into a full spill. 15 tiles own all 64
+       rows and slot 15 is free. A miss to a tile with 6 expanded pixels
+       frees no row, and 3 spill beats have no row.
+     - high
+     - A fill comes in two requests. The spill beats are asked for after the
+       slice has counted the expanded pixels and evicted spill owners until
+       they fit.
+     - ``test=directed`` with this state; ``make model``,
+       tile protocol model
+   * - DR-5
+     - The spill-full victim has a younger quad in flight. Tile A owns 60
+       rows and tile B 4. Q1 (tile A) must expand at P3 while Q2 (tile B) has
+       read its rows. Evicting B lets Q2 write into a freed slot, and
+       excluding B leaves no victim.
+     - high
+     - First fixed by squash and replay, now by the spill reserve (AC-1). No
+       quad finds the spill full at P3, and the reserve evicts only with the
+       pipeline empty.
+     - ``test=directed`` with this state and an assertion that no
+       write reaches a slot that is not resident; planned: ``make model``,
+       slice pipeline model
+   * - DR-6
+     - A core reset alone breaks the L2 link. Slice 1 has sent 10 of 23
+       evict beats when ``rst_n`` falls. L2 keeps the partial packet and its
+       credits while the block restarts its counts, so L2's buffer can
+       overflow. The depth stages drop every beat during the reset.
+     - high
+     - ``l2_link_up`` is low in reset and initialisation, and L2 then
+       discards partial packets and clears both credit counts. The depth
+       stages have no reset.
+     - ``test=core_reset``, resets in mid-evict and mid-fill,
+       depth beats checked through the reset
+   * - DR-7
+     - APB hangs during a core reset. Software polls a counter while
+       ``rst_n`` is held low, no acknowledge returns and PREADY stays low. A
+       flush written then is lost or runs during initialisation.
+     - high
+     - The core-ready flag is synchronized into ``apb_clk``. While it is low
+       a core-side access fails at once with PSLVERR and starts no
+       handshake.
+     - ``test=apb``, polls and a flush through a core reset with a
+       watchdog on PREADY
+   * - DR-8
+     - The top has more flops than its chains hold. Skid buffers, per-slice
+       ``q_``, ``tx_`` and ``rx_`` registers and the depth stages give 14,227
+       flops, 593 per chain over 24 chains, and exceed the 14,000-cell top.
+     - high
+     - No per-slice registers in the top. 28 chains, and the top's size
+       restated from the first synthesis (now estimated at about 10,000
+       flops and 24,000 cells with three pool entries per link).
+     - planned: first synthesis cell counts in ``runs/``; planned:
+       chain-length check on the stitched netlist
+   * - DR-9
+     - A 50 um spine cannot carry the east-west nets. A vertical cut at the
+       die centre carries about 3,700 nets against about 2,130 usable tracks.
+     - medium
+     - M6 over all four slices is kept for east-west top nets, timed
+       unbuffered. Our own count of the cut is about 6,400 nets, so the
+       spine starts at 90 um and global routing sizes it.
+     - planned: top global-route congestion and placed timing of these nets
+       in ``runs/``
+   * - DR-10
+     - Nine macros in one row take 133.6 um, and their pins need about 56 um
+       of escape channels, which leaves no room in 190 um for the hold
+       buffers at about 990 macro inputs.
+     - medium
+     - The pointer banks stand in two columns of two, the slice is 200 x
+       115 um, and the macros' clock pins join the register tree.
+     - planned: slice global-route congestion at the macro pins and the
+       hold-buffer count in ``runs/``
+   * - DR-11
+     - An export port takes a quad at the edge on which the reset acts.
+       ``exp0_ready`` is a register with a synchronous reset and is still 1
+       at the first edge after ``rst_n`` falls.
+     - medium
+     - ``exp*_ready`` is gated by the synchronized core reset, so no quad is
+       taken at an edge at which the pool is reset.
+     - ``test=core_reset``, no quad counted as taken from that edge
+       on
+   * - DR-12
+     - Allocating before freeing expands a pixel needlessly. A pixel holds
+       four colors and a quad covers every sample that points to slot 0 with
+       a fifth color.
+     - medium
+     - A slot is free when no uncovered sample points to it (and, after
+       R2-4, no covered sample matches it).
+     - ``test=directed`` against the reference model
+   * - R2-1
+     - A miss evicts a tile with an unwritten older quad. Q1 of tile B is in
+       P1 to P3 when Q2 misses at P0 and B is taken as the victim. B's
+       eviction reads the banks before Q1 writes them, and Q1's write lands
+       in the new tile.
+     - high
+     - Only P0 holds, and no eviction or fill starts until every older quad
+       has completed P4.
+     - planned: ``make model``, slice pipeline model; ``test=random
+       seed=1`` and ``seed=2`` against the reference model
+   * - R2-2
+     - L2 answers a fill from before a core reset. The reset falls while L2
+       holds an accepted FILL, and after link up L2 sends its beats to a
+       slice that is waiting for another tile.
+     - high
+     - While ``l2_link_up`` is low, L2 cancels every accepted request that it
+       has not fully answered and drops every response beat not yet sent.
+     - ``test=core_reset``, resets in mid-fill; ``make model``, tile
+       protocol model
+   * - R2-3
+     - A reset asserted asynchronously reaches ``exp*_ready`` and
+       ``l2_link_up`` at any time in the cycle, so the sender's flops sample
+       an untimed edge and the two sides can disagree on a transfer.
+     - high
+     - Both edges of each reset pass a synchronizer of plain flops, and every
+       flop resets synchronously. The outputs change only after clock edges
+       and are timed.
+     - ``test=core_reset`` with ``rst_n`` at random phases;
+       planned: placed timing in ``runs/``
+   * - R2-4
+     - The free-slot rule of DR-12 overwrites a matched fragment. Every
+       sample is covered, samples 0 to 3 are red (slot 0) and 4 to 7 yellow.
+       All four slots count as free, yellow takes slot 0, and samples 0 to 3
+       then read yellow.
+     - high
+     - A slot is kept when a covered sample of this quad matches it.
+     - ``test=directed`` with this case; ``test=random seed=1`` and
+       ``seed=2``
+   * - R2-5
+     - With two pool entries per link and a registered ready, slices that
+       take quads on the same cycle parity leave the block at 1.5 quads per
+       cycle.
+     - high
+     - Three pool entries per link.
+     - ``test=workload``, paired pattern, quads per 1,000 cycles at least
+       1,980
+   * - R2-6
+     - No flush-done status. Software cannot tell when a flush has put every
+       tile into L2.
+     - medium
+     - FLUSH reads busy in bit 0 until the last evict beat has been sent.
+     - ``test=flush``
+   * - AC-1
+     - Squash and replay (the first fix of DR-5) needs a replay buffer for
+       the samples of three quads (about 3,200 flops), a squash of P0 to P2
+       and an eviction decided while quads are in flight. Worked for the
+       spill reserve that replaced it: a lone quad of a tile that owns 61 or
+       more rows, a fill that needs all 64 rows, and a reserve eviction of a
+       dirty owner while the request link has no credit.
+     - medium
+     - The spill reserve. A lone quad of a tile that owns R rows needs at
+       most 64 - R rows, which are free once the other owners are evicted. A
+       fill runs with the pipeline empty, so every other owner can be
+       evicted and all 64 rows freed. A reserve eviction waits only for
+       request credits, with no fill outstanding.
+     - planned: ``make model``, slice pipeline model; ``test=directed``, a
+       miss that needs every spill row; planned: a directed case with 61 rows
+       owned by the quad's tile; ``test=l2stress``

@@ -1,0 +1,743 @@
+========================
+Peel-FRC specification
+========================
+
+Peel-FRC recompresses the 8x MSAA color that shading exports for one render
+backend of the GPU. Shading sends 2x2 pixel quads with eight samples per pixel
+and a 32-bit RGBA8 color per sample. For every pixel we keep up to four
+distinct fragment colors and a 2-bit pointer per sample. When a pixel's samples
+hold more than four distinct colors, we expand it and store all eight sample
+colors. Tiles of 8x8 pixels are kept resident in four slices and move to and
+from L2 over a credit link. An APB register file holds the enables, a flush
+command, the clear color and event counters.
+
+The block is four identical hardened slices (``frc_slice``) placed 2x2 around
+a horizontal spine of top logic (``peel_frc``), on ASAP7 with the approved cell
+view. Everything runs on the 900 MHz core clock except the APB registers, which
+run on an asynchronous 100 MHz clock.
+
+Bit layouts, port lists, link protocols and the register map are given in the
+Peel-FRC interface. This document gives the function, the floorplan and
+clocking, and the sizes and margins that we derive from them.
+
+
+Function
+========
+
+Quads and steering
+------------------
+
+Two export links each deliver one quad per cycle. A quad carries a 13-bit
+screen tile number (128 x 64 tiles of 8x8 pixels), the quad's position in the
+tile (4 bits), a 32-bit sample coverage mask and 1024 bits of color. Samples
+that are not covered keep their old color. The quad goes to slice
+``{tile_y[0], tile_x[0]}``, so neighbouring tiles land in different slices and
+every tile always lands in the same one.
+
+The top keeps a pool of three entries per link. Each slice takes the oldest
+entry for that slice, and of two quads that arrived in one cycle the one from
+link 0 counts as older. Quads of one tile are therefore processed in arrival
+order, the last quad to a sample decides its color, and a quad waiting for a
+busy slice does not hold back quads for the other slices.
+
+Pixel update
+------------
+
+This rule is normative. The reference model of the testbench implements it.
+
+- Covered samples take the new color, and uncovered samples keep theirs.
+  Colors are compared exactly (32-bit equality).
+- In a pixel that is not expanded, a covered sample whose color equals a valid
+  slot reuses that slot. Covered samples that match no valid slot and share a
+  color get one new slot between them.
+- A slot is free for this quad when it is not valid, or when no uncovered
+  sample points to it and no covered sample of this quad matches it.
+- New colors take free slots, lowest index first, in the order of their first
+  sample.
+- If there are more new colors than free slots, the pixel expands. Its eight
+  final sample colors go to a spill row, and the pointer word records the
+  expanded flag and the spill row. The fragment row is then unused.
+- After the update, exactly the slots that some sample points to are valid.
+
+Valid slots therefore always hold distinct colors, and a pixel expands exactly
+when its final samples hold more than four distinct colors. An expanded pixel
+stays expanded while its tile is resident and across evict and fill. Nothing
+collapses it. A quad that covers samples of an expanded pixel replaces those
+samples' colors in its spill row.
+
+Memories
+--------
+
+Every macro is single-ported (one read or one write per cycle). The kit has a
+typical-only Liberty view for them, with read data 218 ps after the clock and
+50 ps setup and hold on every input, before the 10% derate that timing applies
+to cells with only a typical view. Timing figures that rest on these views are
+estimates. Every macro has its pins on its left edge on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 8 54
+
+   * - Memory
+     - Macro (um)
+     - Count
+     - Contents
+   * - Fragment bank
+     - ``fakeram_256x128`` (16.72 x 84.0)
+     - 4 per slice
+     - One bank per pixel position in the quad. Row ``{tile slot, quad}``
+       holds the pixel's four slot colors.
+   * - Pointer bank
+     - ``fakeram7_256x32`` (8.36 x 42.0)
+     - 4 per slice
+     - Same rows. Eight sample pointers, four slot-valid bits, the expanded
+       flag and the spill row.
+   * - Spill
+     - ``fakeram7_64x256`` (33.25 x 46.8)
+     - 1 per slice
+     - One row per expanded pixel with its eight sample colors.
+   * - Tile state
+     - ``fakeram_256x64`` (16.72 x 42.0)
+     - 2 in the top
+     - A 4-bit state per screen tile, even and odd tiles in separate banks.
+
+That is 36 macros in the slices and 2 in the top. The kit's models OR a write
+into the old word and the spill macro ships an empty stub, so the project
+carries one behavioural model per macro, in which a write replaces the word.
+
+
+Targets
+=======
+
+The limits below bind at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+Hold is also checked at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Limit
+   * - ``core_clk`` on ``clk``
+     - 1.11 ns (900 MHz)
+   * - ``apb_clk`` on ``pclk``
+     - 10 ns, asynchronous to ``core_clk``
+   * - ``scan_clk`` (shift mode) on ``clk`` and ``pclk``
+     - 10 ns
+   * - Clock uncertainty
+     - 35 ps setup, 8 ps hold
+   * - Input and output delay
+     - export 500 ps, L2 610 ps, depth-return bus 445 ps, APB 5 ns
+   * - Depth-return bus
+     - exactly 3 register stages
+   * - Update to the next quad on the same pixels
+     - at most 4 cycles after the bank read
+   * - Starting utilization per slice
+     - 52%
+   * - Channels between slices
+     - at most 12 um
+   * - Routing layers
+     - slices M1 to M5, top M1 to M7, power on M8 and M9
+   * - SLVT share
+     - at most 28% of the instances of each level
+   * - Static IR drop
+     - 2.5% per rail, shared out between the levels (see Power and IR drop)
+   * - Scan
+     - full scan, clock gating, chains of at most 400 flops
+   * - Approved view
+     - no xp25 or xp33 cell, no xp5 XOR or XNOR
+
+The approved view is derived from the installed kit by the set-up script,
+which binds every level and every inserted cell to it.
+
+
+Floorplan
+=========
+
+::
+
+   north edge: exp0_* over the west half, exp1_* over the east half (M7)
+   +------------------------ port row ------------------------------+
+   | u_slice0 (R0)               | ch | u_slice1 (MY)               |
+   | F0 F1 P0/P1 SPILL P2/P3 F2 F3 along the north edge              |
+   | engines and tile control, port registers along the spine       |
+   +----------------------------------------------------------------+
+   dep_in_* | spine: export pool, steering, L2 link, tile state,  | dep_out_*
+   (west)   | depth stages, APB, reset synchronizers, clock root  | (east)
+   +----------------------------------------------------------------+
+   | u_slice2 (MX)               | ch | u_slice3 (R180)             |
+   +------------------------ port row ------------------------------+
+   south edge: l2_* (M7), clk and rst_n at the channel, scan_*,
+   apb_*, pclk and presetn at the south-east corner
+
+- Each slice faces the spine with its port edge. The four copies are one
+  abstract placed as R0 (NW), MY (NE), MX (SW) and R180 (SE).
+- The macros stand along the slice's far edge in seven columns: two fragment
+  banks, the pointer banks 0 and 1 stacked, the spill, the pointer banks 2 and
+  3 stacked, and two fragment banks. Stacking the pointer banks gives every
+  column an escape channel for its left-edge pins and leaves room for hold
+  buffers at the macro inputs.
+- The macros' clock pins join the register clock tree, so the skew between a
+  register and the macro it feeds stays small and hold repair at the 990 macro
+  inputs of a slice stays small too.
+- Slices route on M1 to M5 and have their power pins on M5. The port edge
+  carries the slice pins on M3 and M5.
+- The top routes on M1 to M7 and crosses the slices only on M6 and M7. The
+  export links run south over the north slices on M7, and the L2 link runs
+  north over the south slices on M7. M6 over all four slices is kept for the
+  top's east-west nets, which are timed unbuffered.
+- The depth pins use M4 and M6 on the spine's west and east edges. The depth
+  stages stand near the west edge, the centre and the east edge of the spine.
+- The top's power grid is on M8 and M9, with stacked vias down to the slices'
+  M5 pins and to the spine's rails.
+
+
+Clocking and reset
+==================
+
+Clocks
+------
+
+- ``core_clk`` (1.11 ns) on ``clk`` clocks the slices and all top logic except
+  the APB register file. The top's tree is balanced to the slices' insertion
+  delay as their timing views give it.
+- ``apb_clk`` (10 ns) on ``pclk`` clocks the APB register file. It is
+  asynchronous to ``core_clk``.
+- In shift mode one ``scan_clk`` (10 ns) drives both ``clk`` and ``pclk``.
+- Clock gates sit behind a wrapper on every wide register group that has a
+  valid (export pool entries, depth stages, L2 request and response registers,
+  pipeline registers). The gate's test enable is ``scan_en`` or
+  ``test_mode``, so every gate is open while shifting.
+
+Crossings
+---------
+
+Every signal between the two clock domains passes a 2-flop synchronizer or is
+held stable by a handshake. The APB side sends the block and slice enables as
+levels through synchronizers. A core-side register access uses a 4-phase
+request and acknowledge, each synchronized, with address, write data and read
+data held while the request or the acknowledge is high. The core-ready flag is
+synchronized into ``apb_clk``. The held buses are bounded by a maximum delay
+and carry no hold check across the crossing.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` for the core and
+``presetn`` for APB. Each passes a reset synchronizer of two plain flops that
+synchronizes both edges, so the synchronized reset is an ordinary timed
+signal. Every flop resets synchronously from it, because the scan flops have
+no reset pin. The slice takes the top's synchronized core reset and registers
+it once more for fan-out, so a slice enters and leaves reset one cycle after
+the top. The depth-return stages have no reset.
+
+A reset pulse must last at least 3 cycles of its own clock, with the clock
+running. After the core reset ends, the top initialises the tile state (256
+cycles, both banks in parallel) before any port opens. The Peel-FRC interface
+gives the cycle-exact behaviour at each port.
+
+
+Sizes and margins
+=================
+
+All cell counts and cell areas here are estimates. They are restated from the
+first synthesis, and the outline is fixed at RTL freeze from the measured cell
+area.
+
+Slice
+-----
+
+The slice's macro area is 4 x 1,404.5 + 4 x 351.1 + 1,556.1 = 8,578 um2. At
+26,000 cells and about 0.13 um2 per cell, the cells take about 3,400 um2. At
+the 52% starting utilization (cells and macros over the core) the core needs
+(8,578 + 3,400) / 0.52 = 23,000 um2, so we take a slice of 200 x 115 um.
+
+The seven macro columns are 116.9 um wide. With an escape channel of about
+6 um beside each column's pins, the macro row takes about 160 um of the 200 um
+and 84 um of the 115 um height. About 31 um along the port edge and the
+remaining 40 um beside the macros take the logic, whose local density then
+stays well under the core average.
+
+The slice has 2,216 pins, all on its 200 um port edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - Group
+     - Pins
+   * - ``q_`` (quad in, with ready)
+     - 1,075
+   * - ``tx_`` (evict beats and fill requests, with ready)
+     - 530
+   * - ``rx_`` (fill beats, with ready and cleared)
+     - 515
+   * - ``cfg_``
+     - 34
+   * - ``evt_``
+     - 10
+   * - scan (24 chains in and out, ``scan_en``, ``test_mode``)
+     - 50
+   * - ``clk``, ``rst_n``
+     - 2
+
+The edge offers 5,555 tracks on M3 (36 nm pitch) and 4,166 on M5 (48 nm), so
+the pins take 23% of the tracks.
+
+Top and die
+-----------
+
+The top's own flops are about 10,000 (estimate): the export pool
+(6 x 1,073), the depth stages (3 x 513), the tile-state lookup stage and the
+L2 request register (2 x 530), the L2 response register (515) and about 500 of
+control, registers and counters. The four 6:1 quad selects add about 13,000
+cells. The top is therefore estimated at about 24,000 cells, over the 14,000
+first planned, and the whole block at about 128,000 cells and 38 macros
+(35,718 um2 of macros). Nothing is cut to meet an estimate.
+
+The die is 2 x 200 + 12 = 412 um wide. Its height is two slices, the spine and
+two port rows of about 5 um: 230 um + spine + 10 um.
+
+The spine's height is set by the nets that cross a vertical cut at the die
+centre. We place each link's pool entries under that link's half of the
+spine, and each slice's select takes the far link's three entries through a
+3:1 select beside them. The L2 arbiter, lookup stage and registers stand at
+the centre of the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Nets across the centre
+     - Count
+   * - Quad words for the two far slices, both directions (4 x 1,073)
+     - 4,292
+   * - Depth-return bus
+     - 513
+   * - ``tx_`` of the two slices on the far side of the L2 registers
+       (2 x 530)
+     - 1,060
+   * - ``rx_`` data and control to the far side
+     - 514
+   * - Total
+     - about 6,400
+
+M6 over the two slice rows (230 um) offers 3,594 tracks, of which we count four
+fifths as usable beside the top's power vias (2,875). The spine offers 64.2
+tracks per um of height on M2, M4 and M6 together, of which we count two
+thirds as usable (42.8 per um), as the local logic takes the rest. The cut
+then needs (6,400 - 2,875) / 42.8 = 82 um of spine. We start the spine at
+90 um and size it from the top's global-route overflow. The die is then about
+412 x 330 um (0.136 mm2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Die edge
+     - Pins
+     - Tracks
+     - Used
+   * - North, each half (M7)
+     - 1,075
+     - 3,218
+     - 33%
+   * - South (M7)
+     - 1,384 (L2 1,049, scan 250, APB, clocks and resets 85)
+     - 6,437
+     - 22%
+   * - West and east, spine span (M4 and M6)
+     - 513 each
+     - 3,281
+     - 16%
+
+Timing budgets
+--------------
+
+A port path gets the period less the port delay and the 35 ps setup
+uncertainty. The wire figures use the router's layer values (M7 about
+12.5 ohm/um and 0.15 fF/um, M6 about 11.9 ohm/um and 0.18 fF/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Path
+     - Budget
+     - Content
+   * - ``exp*`` inputs (500 ps) to the pool entry
+     - 575 ps
+     - Port buffer and up to 350 um of unbuffered M7 and M6 over a north
+       slice (about 4.4 kohm and 51 fF, about 0.1 ns).
+   * - ``l2_*`` inputs (610 ps) to the spine, and spine registers to
+       ``l2_*`` outputs, ``l2_link_up`` included
+     - 465 ps
+     - About 130 um over a south slice (about 15 ps of wire).
+   * - ``dep_in_*`` (445 ps) to stage 1, stage 3 to ``dep_out_*``
+     - 630 ps
+     - Port buffer and the wire to the edge stage. Between stages a full cycle
+       covers about 200 um.
+   * - ``apb_*`` (5 ns)
+     - 4,965 ps
+     - At the 10 ns APB period.
+   * - Pool entry to slice P0
+     - 1,075 ps
+     - Age arbiter, 6:1 select and up to about 220 um to the far slices.
+   * - Slice ``tx_`` register to the lookup stage, response register to slice
+       ``rx_``
+     - 1,075 ps
+     - Up to about 220 um.
+
+Every macro input needs about 50 ps of hold (55 ps with the derate) at the
+fast corner, with the 8 ps hold uncertainty.
+
+Power and IR drop
+-----------------
+
+At the typical corner a slice draws about 28 mW in its macros (4 mW for each
+fragment bank and the spill, 2 mW for each pointer bank) and an estimated
+30 mW in its logic. The top draws about 50 mW including 4 mW of tile-state
+macros. The block draws about 280 mW, or about 2.1 W/mm2 over the die.
+
+The 2.5% static drop is shared out between the levels, because their drops
+add. A slice gets 0.75% from its M5 pins (about 5 mV at the typical 0.7 V),
+and the top gets 1.75% from the bumps to the slice pins and the spine's rails
+(about 12 mV). At about 3 A/mm2 a VDD bump every 45 um in each direction
+carries about 6 mA, so the top's grid must keep the path from each bump to the
+farthest slice pin under about 2 ohm. We therefore plan for a bump pitch of
+45 um or less, and the top's IR check places its supply sources on M9 at that
+pitch.
+
+Scan
+----
+
+Chains hold at most 400 flops and one clock tree each. A slice has 24 chains
+(room for 9,600 flops) and the top 28 (room for 11,200 flops against the
+estimated 10,000). At least one of the top's chains carries only the
+``apb_clk`` flops. Each chain has its own scan-in and scan-out port at the top,
+124 of each. The chains are stitched by location after the first global
+placement, and the chain-length check on the stitched netlist confirms the
+limit.
+
+
+Slice pipeline
+==============
+
+Each compare engine owns two pixel positions of the quad and processes one
+pixel per cycle. With ``ENGINES`` = 2 a slice takes a quad every second cycle,
+and with ``ENGINES`` = 1 every fourth cycle. Each fragment and pointer bank
+then sees one read and at most one write in every quad slot, with reads on one
+phase and writes on the other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Stage
+     - Work
+   * - P0 accept
+     - Quad register, tag lookup in the 16-entry tile table, the 28
+       sample-against-sample compares of each pixel, the miss rule and the
+       spill reserve. On a miss or a short reserve only P0 holds, while the
+       quads ahead of it drain.
+   * - P1 read
+     - Fragment and pointer bank read, row ``{tile slot, quad}``.
+   * - P2 compare
+     - The 32 sample-against-fragment compares of each pixel, on the newest
+       row: the bank data, or the update that the P3 register forwards.
+   * - P3 allocate
+     - Reuse a match, otherwise allocate a free slot, free unreferenced slots,
+       expand on overflow. The new fragment row and pointer word are
+       registered.
+   * - P4 write
+     - Bank write on the write phase. A pixel that expands writes a new spill
+       row, and a covered pixel that was already expanded reads and rewrites
+       its spill row.
+
+With ``ENGINES`` = 2 a quad slot is two cycles (phases 0 and 1). Engine e
+handles pixel e in the first pass and pixel e + 2 in the second, one cycle
+later. A quad leaves P0 only in phase 1, so its first pass reads the banks in
+phase 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 39 39
+
+   * - Cycle
+     - Phase
+     - First pass (pixels 0 and 1)
+     - Second pass (pixels 2 and 3)
+   * - t - 1
+     - 1
+     - quad leaves P0
+     -
+   * - t
+     - 0
+     - P1, banks 0 and 1 read
+     -
+   * - t + 1
+     - 1
+     - P2 compare
+     - P1, banks 2 and 3 read
+   * - t + 2
+     - 0
+     - P3 allocate
+     - P2 compare
+   * - t + 3
+     - 1
+     - P4, banks 0 and 1 written
+     - P3 allocate
+   * - t + 4
+     - 0
+     -
+     - P4, banks 2 and 3 written
+
+Banks 0 and 1 are read in phase 0 and written in phase 1, and banks 2 and 3
+the other way round, so no bank sees a read and a write in one cycle. The
+next quad on the same pixels reads bank 0 at t + 2, before this quad writes
+it, and compares at t + 3. The update registered at the end of P3 is therefore
+forwarded into P2's compare select whenever it is for the pixel and row that
+P2 compares. A quad's update reaches the next quad 3 cycles after its bank
+read, inside the 4-cycle limit. The loop that must close in one cycle runs
+from that register through P2's compare select into P3's allocation.
+
+Expanded pixels share the one spill port, and spill work freezes every stage
+while it runs. A pixel that expands takes one cycle to write its new spill
+row. A covered pixel that was already expanded takes two, a read and a write
+of its spill row.
+
+
+Tile residency
+==============
+
+A slice holds 16 tiles, one per tile slot. Its tag table keeps each slot's
+tile number, a valid bit, a dirty bit and the slot's place in the LRU order.
+
+- A tile becomes the most recently used when one of its quads leaves P0, and
+  when it is filled.
+- A tile becomes dirty when one of its quads leaves P0, whatever the quad's
+  mask. A fill leaves it clean, and so does its eviction by a flush. Since a
+  tile is never evicted with a quad in flight, marking it at P0 gives the same
+  result as marking it at the write.
+- A quad's tag lookup counts as a hit or a miss once, at its first lookup.
+
+Miss
+----
+
+A quad whose tile is not resident holds in P0, and every younger quad of the
+slice waits in the pool. No eviction or fill starts until every older quad has
+completed P4, its spill work included. The slice then takes a victim slot: the
+lowest free slot, otherwise the least recently used tile. A dirty victim is
+evicted with an EVICT packet, and a clean one is dropped without traffic. Its
+spill rows return to the free list once they have been read out. The new tile
+is then filled into the slot, and the waiting quad looks up again and hits.
+
+Because the pipeline is empty when a transfer starts, no quad in flight can
+read or write a tile that is being evicted or filled.
+
+Fill
+----
+
+A fill starts with a FILL request of one beat. The top looks up the tile's
+state. A tile that is cleared (not stored in L2 since the last core reset) is
+not sent to L2. The top tells the slice, and the slice initialises the tile's
+16 rows in every bank in 16 cycles: slot 0 takes the clear color, every sample
+points to slot 0 and only slot 0 is valid. A tile that is stored is requested
+from L2 in two requests.
+
+1. L2 returns 16 fragment beats and 4 pointer beats. A pointer beat takes 4
+   write cycles in the pointer banks, so the slice takes beats only as fast
+   as it can write them.
+2. The slice counts the expanded pixels K in the pointer words. If K > 0, it
+   evicts other spill-owning tiles, least recently used first, until K rows
+   are free. It then sends a FILL_SPILL request for ceil(K/2) spill beats,
+   writes each expanded pixel into a newly assigned spill row and records that
+   row in the pixel's pointer word. A spill beat takes 2 write cycles.
+
+The second request exists because the 4-bit tile state cannot tell in advance
+how many spill rows a tile brings. A slice never makes fill acceptance wait on
+its own requests to L2, because the response register is shared by the four
+slices.
+
+Eviction
+--------
+
+An EVICT packet carries 16 fragment beats, 4 pointer beats and ceil(K/2)
+spill beats in the fill's layout. Its pointer words carry the slice's old
+spill rows, which have no meaning outside the slice. The first beat of an
+EVICT marks the tile as stored in the tile state. L2 is required to serve the
+requests of one tile in order, so a later fill of the tile returns the evicted
+data.
+
+Flush
+-----
+
+A flush is started by writing the FLUSH register. The top stops taking
+exports, waits until the pool is empty and signals every slice. Each slice
+finishes its quads, evicts every dirty resident tile and keeps the tile
+resident and clean. The flush ends when every slice has had its last evict
+beat accepted and the L2 request register has sent it. The flush therefore
+covers every quad accepted before the command reached the core. The order of
+the EVICT packets of a flush is free.
+
+
+Spill reserve
+=============
+
+An expanded pixel owns one of the slice's 64 spill rows. A pixel that expands
+at P3 must find a free row, and a fill of a tile with expanded pixels needs K
+rows. The slice keeps this true with a reserve at P0.
+
+- A quad may leave P0 only when the spill has at least 4 free rows for every
+  quad in P1 to P4 and for itself. A pixel takes its new row in the spill
+  work after P3, so a quad in P4 still counts.
+- When the reserve is short, P0 holds until P1 to P4 are empty.
+- Then, while fewer than 4 rows are free and some tile other than the quad's
+  own owns spill rows, the slice evicts that tile (the least recently used
+  owner) and frees its rows. Each such eviction is counted as a spill stall.
+- Then the quad proceeds alone.
+
+No quad can find the spill full at P3. A quad needs at most one row for each
+of its pixels that is not yet expanded, so four rows cover it. A lone quad of
+a tile that owns R rows needs at most min(4, 64 - R) rows, because the tile
+has only 64 - R pixels that are not expanded. After the other owners are
+evicted, 64 - R rows are free, which is enough. In particular the quad's own
+tile cannot own all 64 rows while one of the quad's pixels is not expanded, so
+a lone quad never waits for a row that cannot be freed. A fill that needs all
+64 rows is also served: the pipeline is empty during a fill, the victim slot's
+rows were freed by its eviction, and every other owner can be evicted.
+
+The evictions of the reserve do not depend on timing. A quad triggers them
+exactly when fewer than 4 rows are free after every older quad of its slice
+has completed, so the reference model predicts the spill-stall count from the
+order of the quads alone.
+
+The first version of this specification handled a full spill at P3 by
+squashing the younger quads in P0 to P2, evicting another spill owner and
+replaying the younger quads from P0. The reserve replaces it. It needs no
+replay storage for three quads of samples, never squashes a quad that has read
+the banks, and never evicts a tile with a quad in flight. It gives the same
+result, since the reserve's evictions happen only when the spill is short and
+only after the pipeline has drained. Its cost is the drain when the spill is
+nearly full.
+
+
+Top
+===
+
+L2 link and tile state
+----------------------
+
+The slices' request beats are taken round-robin among the slices, one beat per
+cycle and only with a request credit. Beats of different slices may
+interleave, and the beats of one slice stay in order. A beat passes a
+tile-state lookup stage and then the request register, which drives the L2
+request port. A FILL whose tile is cleared is not sent to L2. Its credit is
+kept and the slice is told. The first beat of an EVICT writes the tile's state
+as stored. The write takes the state bank in the cycle after the lookup, and
+the link offers no beat in that cycle, so a later fill lookup of the tile
+always sees the update.
+
+Responses pass one response register in the spine and go to the slice named
+in the beat. The block grants one response credit when the link comes up and
+one more each time a slice takes the beat from the register, so one response
+beat is in flight at a time.
+
+The ``l2_link_up`` output is low while the core is in reset or initialising
+the tile state. While it is low, L2 discards partial request packets, sends no
+response, clears both credit counts, cancels every accepted request that it
+has not fully answered and drops every response beat not yet sent. Complete
+EVICT packets stay stored. Since a core reset clears every tile state, L2's
+old contents are never read again.
+
+Depth-return bus
+----------------
+
+The 512-bit depth-return bus and its valid cross the spine from west to east
+through exactly 3 register stages. The bus has no back-pressure and the stages
+have no reset, so a core reset drops no beat.
+
+Registers and flush control
+---------------------------
+
+The APB side keeps the enables (CTRL) and the status. Every other register is
+on the core side and is reached through the handshake. While the core is not
+ready (in reset or initialising), an access to a core-side register completes
+at once with an error and starts no handshake. A block enable that is low
+closes both export links. A slice enable that is low keeps that slice from
+taking quads, which then wait in the pool.
+
+
+Reset of one domain
+===================
+
+Core reset alone
+  Everything on ``core_clk`` returns to its reset state except the depth
+  stages. Quads in the pool and the slices are lost, tiles in the slices are
+  lost, the counters and the clear color return to zero, and the tile state is
+  initialised to cleared, so every tile reads as the clear color at its next
+  fill. The export links, the slices' ports and the L2 link stay closed until
+  the initialisation has finished. The APB side keeps CTRL, reports the core as
+  not ready, and answers core-side accesses with an error meanwhile. Depth
+  beats pass as before.
+
+APB reset alone
+  CTRL returns to its reset value, so the block and all slices are enabled.
+  An APB access in progress is abandoned. A core-side access that the core had
+  already taken is carried out once and its read data is lost. The next access
+  waits until the previous handshake has finished on the core side. The core
+  keeps working, and counters, clear color, tiles and any flush in progress are
+  kept.
+
+
+Throughput
+==========
+
+- With tiles resident and quads spread evenly over the slices, each slice
+  takes a quad every second cycle and the block takes two quads per cycle.
+  The sustained workload measures it and must reach 1,980 quads per 1,000
+  cycles. With ``ENGINES`` = 1 the block takes one quad per cycle.
+- Quads that all go to one slice are taken at half a quad per cycle.
+- A quad with expanded pixels holds its slice for the extra spill accesses.
+  When the spill is nearly full, the reserve drains the pipeline before each
+  quad.
+- A miss stops its slice from the drain until the fill completes. An EVICT
+  takes 20 + ceil(K/2) request beats at up to one beat per cycle, shared with
+  the other slices. A fill from L2 takes the L2 latency plus 20 response
+  beats, and more for spill beats. With one response beat in flight, the
+  response link carries at most one beat every three cycles when L2 answers a
+  credit in the next cycle, so a fill occupies the shared response link for at
+  least 60 cycles. A fill of a cleared tile takes the lookup and 16 cycles.
+- While one slice transfers a tile, quads for it collect in the pool. Once a
+  link's three entries all hold such quads, that link stops, so a transfer in
+  one slice soon stalls both export links. The pool bounds this blocking but
+  does not remove it.
+
+
+Protocol models
+===============
+
+The tile protocol and the slice pipeline are model-checked in Murphi by
+``make model``, at the smallest size at which requests collide. A message that
+a state does not expect is an error in both models.
+
+Tile protocol model
+  One slice with 2 tile slots and 1 spill row, 3 tiles, 2 colors, 2 request
+  credits and one core reset per trace, with the ``tx_`` register, the request
+  and response registers, the tile state and L2 with its partial packet and
+  the request it is answering. It checks that a tile is resident in at most
+  one slot, that resident data is the newest, that L2 or the cleared state
+  holds the newest data of a tile that is away, that spill rows are never
+  overbooked, and that no state deadlocks. A switch turns off L2's
+  cancellation of unanswered requests while the link is down, to show the
+  failure of the second review's case R2-2. It leaves out the pipeline (a quad
+  is one rule), pixels (a tile is one color and at most one expanded pixel),
+  the beat counts (one fragment, one pointer and one spill beat per packet)
+  and the other slices.
+
+Slice pipeline model
+  Not written yet. It is to model the pipeline of one slice cycle by cycle,
+  with its tag table, LRU order, spill rows and only the stalls and forwarding
+  stated above, for the miss rule and the spill reserve.
+
+No result of the tile protocol model is recorded yet.
