@@ -4,7 +4,9 @@ module frc_export_pool
 #(
   localparam int ENTRIES = 2 * POOL_PER_LINK,
   localparam int ENTRY_W = MASK_W + QUAD_W + TILE_W + QUAD_DATA_W,
-  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2,
+  localparam int GRANT_COPIES = 8,         // grant registers per slice and entry, one per group of bits
+  localparam int GROUP_W = (ENTRY_W + GRANT_COPIES - 1) / GRANT_COPIES
 ) (
   input  logic                                       clk,
   input  logic                                       rst_n,           // core reset for the pool's logic
@@ -37,13 +39,20 @@ module frc_export_pool
   logic [ENTRIES-1:0]                entry_target_write;   // the link's free entry that the next quad goes to
   logic [PAIRS-1:0]                  entry_older;          // per pair a < b: entry a arrived before entry b
   logic [1:0]                        ready_q;
+  logic [SLICE_COUNT-1:0]            offer_valid_q;
+  logic [SLICE_COUNT-1:0][GRANT_COPIES-1:0][ENTRIES-1:0] grant_q;
 
   logic [ENTRIES-1:0]                capture;
   logic [ENTRIES-1:0]                take;
   logic [ENTRIES-1:0]                occupied_next;
   logic [ENTRIES-1:0][1:0]           entry_slice;
-  logic [ENTRIES-1:0]                blocked;
-  logic [SLICE_COUNT-1:0][ENTRIES-1:0] grant;
+  logic [SLICE_COUNT-1:0][ENTRIES-1:0] offer;
+  logic [SLICE_COUNT-1:0][ENTRIES-1:0] waiting;
+  logic [SLICE_COUNT-1:0][ENTRIES-1:0] runner_up;
+  logic [SLICE_COUNT-1:0]            keep_pool_entry;
+  logic [1:0][SLICE_COUNT-1:0]       arrival;              // a quad for the slice is taken at the edge
+  logic [SLICE_COUNT-1:0][ENTRIES-1:0] grant_next;
+  logic [SLICE_COUNT-1:0]            offer_valid_next;
   logic [SLICE_COUNT-1:0][ENTRY_W-1:0] select_word;
 
   function automatic int pair(input int a, input int b);
@@ -100,41 +109,92 @@ module frc_export_pool
   end
 
   // ARBITRATION
+  // The grant of the next cycle is registered. Each slice is offered the oldest entry for it, which
+  // stays offered until the slice takes it; the entry behind it is then the oldest of the others,
+  // and a quad arriving at the edge is offered only when no older entry for its slice remains.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       entry_slice[e] = {entry_word[e][QUAD_DATA_W + 7], entry_word[e][QUAD_DATA_W]};
     end
 
-    for (int i = 0; i < ENTRIES; i++) begin
-      blocked[i] = 1'b0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (j < i) begin
-          blocked[i] |= entry_valid[j] & (entry_slice[j] == entry_slice[i]) & entry_older[pair(j, i)];
-        end else if (j > i) begin
-          blocked[i] |= entry_valid[j] & (entry_slice[j] == entry_slice[i]) & !entry_older[pair(i, j)];
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      offer[s] = grant_q[s][0];
+      for (int i = 0; i < ENTRIES; i++) begin
+        waiting[s][i] = entry_valid[i] & (entry_slice[i] == s[1:0]) & !offer[s][i];
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        runner_up[s][i] = waiting[s][i];
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (j < i) begin
+            runner_up[s][i] &= !(waiting[s][j] & entry_older[pair(j, i)]);
+          end else if (j > i) begin
+            runner_up[s][i] &= !(waiting[s][j] & !entry_older[pair(i, j)]);
+          end
         end
       end
+      keep_pool_entry[s] = offer_valid_q[s] & (!q_ready[s] | (|waiting[s]));
+    end
+
+    // Link 0 wins a tie for one slice. The late exp_valid and exp_tile enter only this last term.
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      arrival[0][s] = ready_q[0] & exp_valid[0] & ({exp_tile[0][7], exp_tile[0][0]} == s[1:0]);
+      arrival[1][s] = ready_q[1] & exp_valid[1] & ({exp_tile[1][7], exp_tile[1][0]} == s[1:0]) & !arrival[0][s];
     end
 
     for (int s = 0; s < SLICE_COUNT; s++) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        grant[s][i] = entry_valid[i] & !blocked[i] & (entry_slice[i] == s[1:0]);
+        grant_next[s][i] = (offer[s][i] & offer_valid_q[s] & !q_ready[s]) |
+                           (runner_up[s][i] & offer_valid_q[s] & q_ready[s]) |
+                           (!keep_pool_entry[s] & capture[i] & arrival[i / POOL_PER_LINK][s]);
       end
+      offer_valid_next[s] = keep_pool_entry[s] | arrival[0][s] | arrival[1][s];
     end
 
     for (int i = 0; i < ENTRIES; i++) begin
-      take[i] = entry_valid[i] & !blocked[i] & q_ready[entry_slice[i]];
+      take[i] = 1'b0;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        take[i] |= offer[s][i] & q_ready[s];
+      end
+    end
+  end
+
+  // Every copy takes the same value and drives its own group of bits in the select.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_valid_q <= '0;
+      grant_q <= '0;
+    end else begin
+      offer_valid_q <= offer_valid_next;
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        for (int c = 0; c < GRANT_COPIES; c++) begin
+          grant_q[s][c] <= grant_next[s];
+        end
+      end
     end
   end
 
   // SLICE SELECTS
+  // Each grant copy is widened over its own group of bits, so every bit is a plain 6:1 AND-OR.
+  logic [SLICE_COUNT-1:0][ENTRIES-1:0][ENTRY_W-1:0] grant_mask;
+
+  for (genvar s = 0; s < SLICE_COUNT; s++) begin : g_mask_slice
+    for (genvar i = 0; i < ENTRIES; i++) begin : g_mask_entry
+      for (genvar c = 0; c < GRANT_COPIES; c++) begin : g_mask_copy
+        localparam int LOW = c * GROUP_W;
+        localparam int WIDTH = (ENTRY_W - LOW < GROUP_W) ? ENTRY_W - LOW : GROUP_W;
+
+        assign grant_mask[s][i][LOW +: WIDTH] = {WIDTH{grant_q[s][c][i]}};
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SLICE_COUNT; s++) begin
       select_word[s] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        select_word[s] |= entry_word[i] & {ENTRY_W{grant[s][i]}};
+        select_word[s] |= entry_word[i] & grant_mask[s][i];
       end
-      q_valid[s] = |grant[s];
+      q_valid[s] = offer_valid_q[s];
       q_data[s] = select_word[s][QUAD_DATA_W-1:0];
       q_tile[s] = select_word[s][QUAD_DATA_W +: TILE_W];
       q_quad[s] = select_word[s][QUAD_DATA_W + TILE_W +: QUAD_W];

@@ -82,7 +82,7 @@ module frc_top_smoke_tb;
   initial begin
     #200000;
     $display("BENCH FAIL watchdog");
-    $finish;
+    $fatal(1, "smoke bench timed out");
   end
 
   // DEPTH-RETURN BUS
@@ -220,6 +220,35 @@ module frc_top_smoke_tb;
     end
   end
 
+  // OFFER MONITOR
+  // Each cycle a slice must be offered the oldest quad accepted for it and not yet taken, including one
+  // accepted at the edge that starts the cycle, so a late or a skipped offer fails.
+  logic offer_check_on = 1'b0;
+  int   offers_checked = 0;
+
+  always @(negedge clk) begin
+    if (offer_check_on) begin
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        if (dut.q_valid[s] !== (expect_queue[s].size() > 0)) begin
+          fail($sformatf("slice %0d: q_valid %b with %0d quads waiting", s, dut.q_valid[s], expect_queue[s].size()));
+        end else if (expect_queue[s].size() > 0) begin
+          quad_t head;
+          logic data_ok;
+          head = expect_queue[s][0];
+          data_ok = 1'b1;
+          for (int w = 0; w < QUAD_DATA_W / 32; w++) begin
+            if (dut.q_data[s][w * 32 +: 32] !== (head.tag ^ w)) data_ok = 1'b0;
+          end
+          if (dut.q_tile[s] !== head.tile || dut.q_quad[s] !== head.quad || dut.q_mask[s] !== head.tag || !data_ok) begin
+            fail($sformatf("slice %0d offered tile %0d quad %0d mask %0h, expected the oldest: tile %0d quad %0d tag %0h",
+                           s, dut.q_tile[s], dut.q_quad[s], dut.q_mask[s], head.tile, head.quad, head.tag));
+          end
+          offers_checked++;
+        end
+      end
+    end
+  end
+
   // L2 MODEL
   typedef logic [L2_W-1:0] beat_t;
   beat_t   stored [int][$];
@@ -236,7 +265,8 @@ module frc_top_smoke_tb;
   always @(posedge clk) begin
     l2_req_credit <= 1'b0;
     l2_rsp_valid <= 1'b0;
-    if (!l2_link_up) begin
+    // The link's outputs have no value before the reset reaches their registers, four edges in.
+    if (!l2_link_up || cycle < 5) begin
       request_credits_out = 0;
       response_credits = 0;
       response_queue.delete();
@@ -327,10 +357,12 @@ module frc_top_smoke_tb;
     int init_cycles;
     int start_cycle;
     int start_accepted;
+    int start_delivered;
     int rate;
     automatic int spread0 [4] = '{0, 1, 2, 3};
     automatic int spread1 [4] = '{2, 3, 0, 1};
     automatic int crossed1 [4] = '{1, 0, 3, 2};
+    automatic int single0 [4] = '{0, 0, 0, 0};
     logic [31:0] value;
     logic error;
 
@@ -346,6 +378,7 @@ module frc_top_smoke_tb;
     apb_expect(1'b1, 12'h008, 1, 0, 1'b1);
 
     monitor_on = 1'b1;
+    offer_check_on = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
     init_cycles = 0;
@@ -416,6 +449,28 @@ module frc_top_smoke_tb;
     $display("FIGURE quads_per_kcycle_one_phase %0d", rate);
     if (rate < 1980) fail("one phase pattern below two quads per cycle");
     drain_exports();
+
+    // Both links send to one slice at each edge, first at the full rate and then to slice 0 alone, so
+    // quads that arrived together wait behind older ones and the pool fills.
+    send_pattern(40, spread0, spread0, 2, tag);
+    drain_exports();
+    send_pattern(24, single0, single0, 2, tag);
+    drain_exports();
+
+    // One disabled slice holds its quads in the pool while the other slices keep taking theirs.
+    apb_expect(1'b1, 12'h000, 32'h000000B1, 0, 1'b0);
+    wait_cycles(10);
+    start_delivered = quads_delivered;
+    send_pattern(12, spread0, crossed1, 2, tag);
+    wait_cycles(60);
+    // Link 0 stops with its three entries holding quads for slice 2, and its twelfth quad unsent.
+    if (expect_queue[2].size() != 6 || quads_delivered - start_delivered != 17 ||
+        send_queue[0].size() != 1 || send_queue[1].size() != 0) begin
+      fail($sformatf("slice 2 disabled: %0d taken, %0d waiting for it, %0d and %0d unsent; expected 17, 6, 1 and 0",
+                     quads_delivered - start_delivered, expect_queue[2].size(), send_queue[0].size(), send_queue[1].size()));
+    end
+    apb_expect(1'b1, 12'h000, 32'h000000F1, 0, 1'b0);
+    drain_exports();
     exports_random_stall = 1'b1;
     send_pattern(100, spread0, crossed1, 3, tag);
     drain_exports();
@@ -482,6 +537,7 @@ module frc_top_smoke_tb;
     send_pattern(40, spread0, spread1, 2, tag);
     wait_cycles(10);
     @(negedge clk);
+    offer_check_on = 1'b0;
     rst_n = 1'b0;
     // Two synchronizer edges, then the ready registers clear one edge ahead of the pool.
     repeat (3) @(posedge clk);
@@ -502,12 +558,15 @@ module frc_top_smoke_tb;
     wait_cycles(300);
     apb_expect(1'b0, 12'h010, 0, 32'd0, 1'b0);
 
+    $display("FIGURE offers_checked %0d", offers_checked);
+    if (offers_checked < 1000) fail("too few offers checked");
     $display("FIGURE depth_beats_checked %0d", depth_checked);
     if (depth_checked < 100) fail("too few depth beats checked");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "smoke bench failed");
     end
     $finish;
   end
