@@ -19,7 +19,8 @@ module frc_l2_link
   // SLICE FILL BEATS
   output logic [SLICE_COUNT-1:0]                 rx_valid,
   input  logic [SLICE_COUNT-1:0]                 rx_ready,
-  output logic [L2_W-1:0]                        rx_data,
+  output logic [L2_W-1:0]                        rx_data_west,    // slices 0 and 2
+  output logic [L2_W-1:0]                        rx_data_east,    // slices 1 and 3
   output logic [SLICE_COUNT-1:0]                 rx_cleared,
 
   // TILE STATE
@@ -55,12 +56,19 @@ module frc_l2_link
   logic [REQ_CREDIT_W:0]         credits_next;
 
   // REQUEST PATH
+  logic [SLICE_COUNT-1:0][BEAT_W-1:0] tx_beat;
+  logic [1:0]                    west_offer;
+  logic [1:0]                    east_offer;
+  logic [BEAT_W-L2_W-1:0]        west_control;
+  logic [BEAT_W-L2_W-1:0]        east_control;
+  logic [BEAT_W-1:0]             west_beat;
+  logic [BEAT_W-1:0]             east_beat;
   logic [SLICE_COUNT-1:0]        offer_q;
   logic [1:0]                    last_slice;
   logic [SLICE_COUNT-1:0]        first_beat;
   logic                          transfer;
   logic [1:0]                    transfer_slice;
-  logic [BEAT_W-1:0]             transfer_beat;
+  logic [BEAT_W-L2_W-1:0]        transfer_control;     // last, tile and kind
   logic                          transfer_fill;
   logic                          transfer_mark;
   logic                          offer_allowed;
@@ -81,7 +89,6 @@ module frc_l2_link
   // RESPONSE PATH
   logic                          response_valid;
   logic [1:0]                    response_slice;
-  logic [L2_W-1:0]               response_data;
   logic                          response_taken;
   logic                          response_credit_q;
 
@@ -119,31 +126,63 @@ module frc_l2_link
     end
   end
 
+  // SIDE PRESELECTS
+  // Slices 0 and 2 lie west of the die's centre and 1 and 3 east. Each side registers the beat of
+  // its offered slice next to its slices, so only the final choice brings one side's beat across.
+  always_comb begin
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      tx_beat[s] = {tx_last[s], tx_tile[s], tx_kind[s], tx_data[s]};
+    end
+  end
+
+  frc_l2_request_side u_request_west (
+    .clk           (clk),
+    .port_rst_n    (port_rst_n),
+    .test_enable   (test_enable),
+    .offer_next    ({offer_next[2], offer_next[0]}),
+    .offer         (west_offer),
+    .tx_beat       ({tx_beat[2], tx_beat[0]}),
+    .offer_control (west_control),
+    .beat          (west_beat)
+  );
+
+  frc_l2_request_side u_request_east (
+    .clk           (clk),
+    .port_rst_n    (port_rst_n),
+    .test_enable   (test_enable),
+    .offer_next    ({offer_next[3], offer_next[1]}),
+    .offer         (east_offer),
+    .tx_beat       ({tx_beat[3], tx_beat[1]}),
+    .offer_control (east_control),
+    .beat          (east_beat)
+  );
+
+  assign offer_q = {east_offer[1], west_offer[1], east_offer[0], west_offer[0]};
+
   // SLICE SELECT
   always_comb begin
     transfer = |(offer_q & tx_valid);
     transfer_slice = '0;
-    transfer_beat = '0;
     for (int s = 0; s < SLICE_COUNT; s++) begin
       if (offer_q[s]) begin
         transfer_slice = s[1:0];
       end
-      transfer_beat |= {tx_last[s], tx_tile[s], tx_kind[s], tx_data[s]} & {BEAT_W{offer_q[s]}};
     end
   end
 
-  assign transfer_fill = (transfer_beat[L2_W +: KIND_W] == KIND_FILL);
-  assign transfer_mark = (transfer_beat[L2_W +: KIND_W] == KIND_EVICT) && first_beat[transfer_slice];
+  assign transfer_control = west_control | east_control;
+  assign transfer_fill = (transfer_control[KIND_W-1:0] == KIND_FILL);
+  assign transfer_mark = (transfer_control[KIND_W-1:0] == KIND_EVICT) && first_beat[transfer_slice];
 
   assign lookup_valid = transfer & (transfer_fill | transfer_mark);
   assign lookup_mark = transfer_mark;
-  assign lookup_tile = transfer_beat[L2_W + KIND_W +: TILE_W];
+  assign lookup_tile = transfer_control[KIND_W +: TILE_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_beat <= '1;
     end else if (transfer) begin
-      first_beat[transfer_slice] <= transfer_beat[BEAT_W-1];
+      first_beat[transfer_slice] <= transfer_control[KIND_W + TILE_W];
     end
   end
 
@@ -165,14 +204,6 @@ module frc_l2_link
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      offer_q <= '0;
-    end else begin
-      offer_q <= offer_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_slice <= 2'd3;
     end else if (|offer_next) begin
@@ -183,6 +214,7 @@ module frc_l2_link
   assign tx_ready = offer_q;
 
   // LOOKUP STAGE
+  // The side registers hold the beat in this stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_stage_valid <= 1'b0;
@@ -191,19 +223,11 @@ module frc_l2_link
     end
   end
 
-  logic lookup_clk;
-
-  frc_clock_gate u_lookup_gate (
-    .clk         (clk),
-    .enable      (|offer_q),
-    .test_enable (test_enable),
-    .gated_clk   (lookup_clk)
-  );
-
-  always_ff @(posedge lookup_clk) begin
-    lookup_stage_beat <= transfer_beat;
-    lookup_stage_slice <= transfer_slice;
-    lookup_stage_fill <= transfer_fill;
+  always_ff @(posedge clk) begin
+    if (|offer_q) begin
+      lookup_stage_slice <= transfer_slice;
+      lookup_stage_fill <= transfer_fill;
+    end
   end
 
   // A fill of a cleared tile goes no further: its credit returns and the slice is told at once.
@@ -218,6 +242,9 @@ module frc_l2_link
       end
     end
   end
+
+  // FINAL CHOICE
+  assign lookup_stage_beat = lookup_stage_slice[0] ? east_beat : west_beat;
 
   // REQUEST REGISTER
   always_ff @(posedge clk) begin
@@ -273,18 +300,27 @@ module frc_l2_link
     end
   end
 
-  logic response_clk;
-
-  frc_clock_gate u_response_gate (
+  // Both copies load together, so no rx_data bus crosses the die's centre.
+  frc_l2_response_side u_response_west (
     .clk         (clk),
-    .enable      (!response_valid),
     .test_enable (test_enable),
-    .gated_clk   (response_clk)
+    .load        (!response_valid),
+    .l2_rsp_data (l2_rsp_data),
+    .rx_data     (rx_data_west)
   );
 
-  always_ff @(posedge response_clk) begin
-    response_data <= l2_rsp_data;
-    response_slice <= l2_rsp_slice;
+  frc_l2_response_side u_response_east (
+    .clk         (clk),
+    .test_enable (test_enable),
+    .load        (!response_valid),
+    .l2_rsp_data (l2_rsp_data),
+    .rx_data     (rx_data_east)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!response_valid) begin
+      response_slice <= l2_rsp_slice;
+    end
   end
 
   always_comb begin
@@ -292,8 +328,6 @@ module frc_l2_link
       rx_valid[s] = response_valid && response_slice == s[1:0];
     end
   end
-
-  assign rx_data = response_data;
 
   // RESPONSE CREDITS
   always_ff @(posedge clk) begin
@@ -307,10 +341,12 @@ module frc_l2_link
   assign l2_rsp_credit = response_credit_q;
 
   // CHECKS
+  // A check starts once rst_n has been high for four samples. The first three samples of a
+  // simulation come from the reset synchronizer's unset flops, and $past reads 0 before the first.
   request_credits_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-    link_up_q |-> !credits_next[REQ_CREDIT_W]);
+    $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n) && link_up_q |-> !credits_next[REQ_CREDIT_W]);
 
   response_into_empty_register: assert property (@(posedge clk) disable iff (!rst_n)
-    response_valid |-> !l2_rsp_valid);
+    $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n) && response_valid |-> !l2_rsp_valid);
 
 endmodule

@@ -91,11 +91,13 @@ module frc_tile_state
   assign bank_wdata = init_active ? '0 : marked_word;
 
   // CHECKS
+  // A check starts once rst_n has been high for four samples. The first three samples of a
+  // simulation come from the reset synchronizer's unset flops, and $past reads 0 before the first.
   mark_write_alone: assert property (@(posedge clk) disable iff (!rst_n)
-    mark_q |-> !lookup_valid);
+    $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n) && mark_q |-> !lookup_valid);
 
   lookup_after_init: assert property (@(posedge clk) disable iff (!rst_n)
-    lookup_valid |-> init_done);
+    $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n) && lookup_valid |-> init_done);
 
   frc_sram_256x64 u_tstate0 (
     .clk   (clk),

@@ -106,7 +106,8 @@ module peel_frc
 
   logic [SLICE_COUNT-1:0]                rx_valid;
   logic [SLICE_COUNT-1:0]                rx_ready;
-  logic [L2_W-1:0]                       rx_data;
+  logic [L2_W-1:0]                       rx_data_west;
+  logic [L2_W-1:0]                       rx_data_east;
   logic [SLICE_COUNT-1:0]                rx_cleared;
 
   logic [SLICE_COUNT-1:0]                evt_quad;
@@ -182,7 +183,8 @@ module peel_frc
     .tx_last        (tx_last),
     .rx_valid       (rx_valid),
     .rx_ready       (rx_ready),
-    .rx_data        (rx_data),
+    .rx_data_west   (rx_data_west),
+    .rx_data_east   (rx_data_east),
     .rx_cleared     (rx_cleared),
     .lookup_valid   (lookup_valid),
     .lookup_mark    (lookup_mark),
@@ -327,7 +329,7 @@ module peel_frc
     .tx_last         (tx_last[0]),
     .rx_valid        (rx_valid[0]),
     .rx_ready        (rx_ready[0]),
-    .rx_data         (rx_data),
+    .rx_data         (rx_data_west),
     .rx_cleared      (rx_cleared[0]),
     .cfg_enable      (slice_enable[0]),
     .cfg_flush       (flush_pulse),
@@ -363,7 +365,7 @@ module peel_frc
     .tx_last         (tx_last[1]),
     .rx_valid        (rx_valid[1]),
     .rx_ready        (rx_ready[1]),
-    .rx_data         (rx_data),
+    .rx_data         (rx_data_east),
     .rx_cleared      (rx_cleared[1]),
     .cfg_enable      (slice_enable[1]),
     .cfg_flush       (flush_pulse),
@@ -399,7 +401,7 @@ module peel_frc
     .tx_last         (tx_last[2]),
     .rx_valid        (rx_valid[2]),
     .rx_ready        (rx_ready[2]),
-    .rx_data         (rx_data),
+    .rx_data         (rx_data_west),
     .rx_cleared      (rx_cleared[2]),
     .cfg_enable      (slice_enable[2]),
     .cfg_flush       (flush_pulse),
@@ -435,7 +437,7 @@ module peel_frc
     .tx_last         (tx_last[3]),
     .rx_valid        (rx_valid[3]),
     .rx_ready        (rx_ready[3]),
-    .rx_data         (rx_data),
+    .rx_data         (rx_data_east),
     .rx_cleared      (rx_cleared[3]),
     .cfg_enable      (slice_enable[3]),
     .cfg_flush       (flush_pulse),

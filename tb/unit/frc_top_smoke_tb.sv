@@ -1,4 +1,4 @@
-// Smoke testbench of the top: resets, registers, depth latency, export steering, L2 fill, evict and flush.
+// Smoke testbench of the top: resets, registers, depth latency, export steering, the L2 link and flush.
 `timescale 1ns/1ps
 module frc_top_smoke_tb;
   import frc_pkg::*;
@@ -261,6 +261,21 @@ module frc_top_smoke_tb;
   int      evict_packets = 0;
   int      fills_to_l2 = 0;
   int      fill_beats_sent = 0;
+  int      evict_beats_checked = 0;
+
+  // Answers that each slice's FILL requests are owed, in request order: cleared or sent to L2.
+  typedef struct packed {
+    logic              cleared;
+    logic [TILE_W-1:0] tile;
+  } answer_t;
+
+  answer_t answer_queue [SLICE_COUNT][$];
+  beat_t   rx_expect [SLICE_COUNT][$];
+  int      cleared_answers = 0;
+  int      l2_answers = 0;
+  int      l2_answers_by_slice [SLICE_COUNT] = '{0, 0, 0, 0};
+  logic    measure_requests = 1'b0;
+  int      rx_beats_checked = 0;
 
   always @(posedge clk) begin
     l2_req_credit <= 1'b0;
@@ -272,7 +287,11 @@ module frc_top_smoke_tb;
       response_queue.delete();
       response_slice_queue.delete();
       returns_pending.delete();
-      for (int s = 0; s < SLICE_COUNT; s++) packet[s].delete();
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        packet[s].delete();
+        answer_queue[s].delete();
+        rx_expect[s].delete();
+      end
     end else begin
       if (l2_rsp_credit) response_credits++;
       if (response_credits > 1) fail("more than one response credit outstanding");
@@ -282,6 +301,13 @@ module frc_top_smoke_tb;
         request_credits_out--;
         returns_pending.push_back(3);
         if (l2_req_kind == KIND_EVICT) begin
+          // The stand-in slices number their evict beats and repeat the tile in the data.
+          if (l2_req_data[511 -: TILE_W] !== l2_req_tile || int'(l2_req_data[498 -: 8]) != packet[l2_req_slice].size()) begin
+            fail($sformatf("slice %0d evict beat of tile %0d holds tile %0d beat %0d, expected beat %0d",
+                           l2_req_slice, l2_req_tile, l2_req_data[511 -: TILE_W], l2_req_data[498 -: 8],
+                           packet[l2_req_slice].size()));
+          end
+          evict_beats_checked++;
           packet[l2_req_slice].push_back(l2_req_data);
           if (l2_req_last) begin
             stored[int'(l2_req_tile)] = packet[l2_req_slice];
@@ -290,6 +316,18 @@ module frc_top_smoke_tb;
           end
         end else if (l2_req_kind == KIND_FILL) begin
           fills_to_l2++;
+          if (answer_queue[l2_req_slice].size() == 0) begin
+            fail($sformatf("fill of tile %0d for slice %0d reached L2 unasked", l2_req_tile, l2_req_slice));
+          end else begin
+            answer_t answer;
+            answer = answer_queue[l2_req_slice].pop_front();
+            if (answer.cleared || answer.tile !== l2_req_tile) begin
+              fail($sformatf("slice %0d: fill of tile %0d reached L2, expected %s of tile %0d", l2_req_slice,
+                             l2_req_tile, answer.cleared ? "rx_cleared" : "a fill", answer.tile));
+            end
+            l2_answers++;
+            if (measure_requests) l2_answers_by_slice[l2_req_slice]++;
+          end
           if (!stored.exists(int'(l2_req_tile))) begin
             fail($sformatf("fill of tile %0d, which L2 never stored, reached L2", l2_req_tile));
           end else begin
@@ -315,10 +353,106 @@ module frc_top_smoke_tb;
       if (response_credits > 0 && response_queue.size() > 0) begin
         response_credits--;
         l2_rsp_valid <= 1'b1;
-        l2_rsp_data <= response_queue.pop_front();
-        l2_rsp_slice <= response_slice_queue.pop_front();
+        l2_rsp_data <= response_queue[0];
+        l2_rsp_slice <= response_slice_queue[0];
+        rx_expect[response_slice_queue[0]].push_back(response_queue[0]);
+        void'(response_queue.pop_front());
+        void'(response_slice_queue.pop_front());
         fill_beats_sent++;
       end
+    end
+  end
+
+  // REQUEST PORT MONITOR
+  // Round-robin: while a slice waits with a beat, no other slice is served twice.
+  logic [SLICE_COUNT-1:0] served_while_waiting [SLICE_COUNT];
+  logic [SLICE_COUNT-1:0] evict_started = '0;
+  logic [SLICE_COUNT-1:0] in_evict = '0;
+  bit      evicted_tile [int];
+  int      request_beats = 0;
+  int      busy_cycles = 0;
+  int      busy_beats = 0;
+  int      fairness_checked = 0;
+
+  always @(posedge clk) begin
+    automatic logic [SLICE_COUNT-1:0] taken = dut.tx_valid & dut.tx_ready;
+    if (!l2_link_up || cycle < 5) begin
+      evicted_tile.delete();
+      in_evict = '0;
+      for (int r = 0; r < SLICE_COUNT; r++) served_while_waiting[r] = '0;
+    end else begin
+      if ($countones(taken) > 1) fail($sformatf("two request beats taken in one cycle: %b", taken));
+      request_beats += $countones(taken);
+      if (measure_requests && $countones(dut.tx_valid) > 1) begin
+        busy_cycles++;
+        busy_beats += $countones(taken);
+      end
+      for (int r = 0; r < SLICE_COUNT; r++) begin
+        if (dut.tx_valid[r] && !taken[r]) begin
+          if ((served_while_waiting[r] & taken) != '0) begin
+            fail($sformatf("slice %0d served twice while slice %0d waited", $clog2(int'(taken)), r));
+          end
+          if (taken != '0) fairness_checked++;
+          served_while_waiting[r] |= taken;
+        end else begin
+          served_while_waiting[r] = '0;
+        end
+      end
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        if (taken[s] && dut.tx_kind[s] == KIND_EVICT && !in_evict[s]) begin
+          evicted_tile[int'(dut.tx_tile[s])] = 1'b1;
+        end
+        if (taken[s] && dut.tx_kind[s] == KIND_EVICT) begin
+          in_evict[s] = !dut.tx_last[s];
+        end
+        if (taken[s] && dut.tx_kind[s] == KIND_FILL) begin
+          answer_t answer;
+          answer.cleared = !evicted_tile.exists(int'(dut.tx_tile[s]));
+          answer.tile = dut.tx_tile[s];
+          answer_queue[s].push_back(answer);
+        end
+      end
+    end
+  end
+
+  // FILL ANSWER AND RESPONSE MONITOR
+  // Every beat a slice takes is the next one L2 sent for it, and each take returns one response
+  // credit in the following cycle.
+  logic    rsp_take_before = 1'b0;
+  int      rsp_credits_seen = 0;
+
+  always @(posedge clk) begin
+    automatic logic [SLICE_COUNT-1:0] rx_taken = dut.rx_valid & dut.rx_ready;
+    if (!l2_link_up || cycle < 5) begin
+      rsp_take_before = 1'b0;
+      rsp_credits_seen = 0;
+    end else begin
+      if (l2_rsp_credit) rsp_credits_seen++;
+      if (rsp_take_before && !l2_rsp_credit) fail("no response credit in the cycle after a slice took a beat");
+      if (!rsp_take_before && l2_rsp_credit && rsp_credits_seen > 1) fail("response credit without a beat taken");
+      if ($countones(rx_taken) > 1) fail($sformatf("two slices took one response beat: %b", rx_taken));
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        if (rx_taken[s]) begin
+          beat_t seen;
+          seen = s[0] ? dut.rx_data_east : dut.rx_data_west;
+          if (rx_expect[s].size() == 0) begin
+            fail($sformatf("slice %0d took a response beat that L2 never sent it", s));
+          end else if (seen !== rx_expect[s].pop_front()) begin
+            fail($sformatf("slice %0d took a response beat with the wrong data", s));
+          end else begin
+            rx_beats_checked++;
+          end
+        end
+        if (dut.rx_cleared[s]) begin
+          if (answer_queue[s].size() == 0 || !answer_queue[s][0].cleared) begin
+            fail($sformatf("slice %0d got rx_cleared without a fill of a cleared tile", s));
+          end else begin
+            void'(answer_queue[s].pop_front());
+            cleared_answers++;
+          end
+        end
+      end
+      rsp_take_before = |rx_taken;
     end
   end
 
@@ -369,6 +503,9 @@ module frc_top_smoke_tb;
     // RESET
     repeat (6) @(posedge clk);
     if (exp_ready !== 2'b00 || l2_link_up !== 1'b0) fail("ports open during core reset");
+    // PREADY is known low only once the reset has passed the APB synchronizer, three pclk edges in.
+    repeat (3) @(posedge pclk);
+    #1;
     if (apb_pready !== 1'b0) fail("PREADY high during APB reset");
     presetn = 1'b1;
     repeat (4) @(posedge pclk);
@@ -499,6 +636,53 @@ module frc_top_smoke_tb;
     if (evict_packets == 0) fail("no evict packet reached L2");
     if (fills_to_l2 == 0) fail("no fill of a stored tile reached L2");
     $display("FIGURE evict_packets %0d fills_to_l2 %0d fill_beats %0d", evict_packets, fills_to_l2, fill_beats_sent);
+
+    // Eighteen new tiles on every slice fill each table from cleared tiles and then evict at once on
+    // all four; the first pattern tiles, evicted by then, come back as fills from L2.
+    start_cycle = int'(cycle);
+    start_accepted = request_beats;
+    measure_requests = 1'b1;
+    for (int t = 0; t < 18; t++) begin
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        quad_t q;
+        q.tile = TILE_W'({5'd2, s[1], 6'(t), s[0]});
+        q.quad = 4'd2;
+        q.tag = tag++;
+        send_queue[s / 2].push_back(q);
+      end
+    end
+    for (int t = 0; t < 3; t++) begin
+      for (int s = 0; s < SLICE_COUNT; s++) begin
+        quad_t q;
+        q.tile = TILE_W'({5'd0, s[1], 6'(t), s[0]});
+        q.quad = 4'd3;
+        q.tag = tag++;
+        send_queue[s / 2].push_back(q);
+      end
+    end
+    drain_exports();
+    wait_cycles(400);
+    measure_requests = 1'b0;
+    rate = busy_beats * 1000 / (busy_cycles > 0 ? busy_cycles : 1);
+    $display("FIGURE request_beats %0d in %0d cycles; %0d beats in %0d cycles with two or more slices waiting (%0d per kcycle)",
+             request_beats - start_accepted, int'(cycle) - start_cycle, busy_beats, busy_cycles, rate);
+    if (busy_cycles < 200) fail("too few cycles with several slices requesting");
+    if (rate < 900) fail("request beats below 0.9 per cycle with several slices waiting");
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      if (answer_queue[s].size() != 0) fail($sformatf("slice %0d has %0d fills unanswered", s, answer_queue[s].size()));
+      if (rx_expect[s].size() != 0) fail($sformatf("slice %0d has %0d response beats not taken", s, rx_expect[s].size()));
+    end
+    $display("FIGURE fills_from_l2_by_slice %0d %0d %0d %0d", l2_answers_by_slice[0], l2_answers_by_slice[1],
+             l2_answers_by_slice[2], l2_answers_by_slice[3]);
+    $display("FIGURE cleared_answers %0d l2_answers %0d rx_beats_checked %0d evict_beats_checked %0d fairness_checked %0d",
+             cleared_answers, l2_answers, rx_beats_checked, evict_beats_checked, fairness_checked);
+    if (l2_answers_by_slice[0] == 0 || l2_answers_by_slice[1] == 0 || l2_answers_by_slice[2] == 0 ||
+        l2_answers_by_slice[3] == 0) begin
+      fail("a slice had no fill from L2 with the others");
+    end
+    if (cleared_answers < 60 || rx_beats_checked < 200 || fairness_checked < 500) begin
+      fail("too few fill answers, response beats or fairness cases checked");
+    end
 
     // FLUSH
     apb_expect(1'b1, 12'h008, 1, 0, 1'b0);
