@@ -5,34 +5,100 @@
     "rtl/frc_sram_256x128.sv",
     "rtl/frc_sram_256x32.sv",
     "rtl/frc_sram_64x256.sv",
-    "rtl/frc_sram_256x64.sv",
     "rtl/frc_clock_gate.sv",
+    "rtl/frc_sample_match.sv",
+    "rtl/frc_frag_match.sv",
+    "rtl/frc_allocate.sv",
+    "rtl/frc_spill_table.sv",
+    "rtl/frc_tag_table.sv",
+    "rtl/frc_slice_engine.sv",
+    "rtl/frc_tile_xfer.sv",
+    "rtl/frc_slice.sv",
+    "rtl/frc_sram_256x64.sv",
     "rtl/frc_sync2.sv",
     "rtl/frc_reset_sync.sv",
-    "rtl/frc_slice.sv",
+    "rtl/frc_depth_stage.sv",
+    "rtl/frc_export_pool.sv",
+    "rtl/frc_tile_state.sv",
+    "rtl/frc_l2_request_side.sv",
+    "rtl/frc_l2_response_side.sv",
+    "rtl/frc_l2_link.sv",
+    "rtl/frc_apb_regs.sv",
+    "rtl/frc_core_regs.sv",
     "rtl/peel_frc.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.11, "target_ns": 1.11},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.11,
+      "target_ns": 1.11
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "peel_frc_tb",
-    "files": ["tb/peel_frc_tb.sv"],
+    "files": [
+      "tb/frc_tb_pkg.sv",
+      "tb/frc_ref_model.sv",
+      "tb/frc_l2_model.sv",
+      "tb/frc_export_bfm.sv",
+      "tb/frc_apb_bfm.sv",
+      "tb/peel_frc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=l2stress", "+test=directed", "+test=core_reset", "+test=apb", "+test=flush"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=l2stress",
+      "+test=directed",
+      "+test=core_reset",
+      "+test=apb",
+      "+test=flush"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/frc_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256", "fakeram_256x64", "frc_slice"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_64x256",
+    "fakeram_256x64",
+    "frc_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/peel_frc.sdc"]},
-  "goal": {"figure": "bench_quads_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/peel_frc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_quads_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -9,12 +9,10 @@ gds = "build/peel_frc/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/peel_frc.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/peel_frc.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x64"
