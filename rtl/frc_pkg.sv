@@ -51,7 +51,7 @@ package frc_pkg;
 
   // SCAN
   localparam int SLICE_CHAINS = 24;
-  localparam int TOP_CHAINS = 28;
+  localparam int TOP_CHAINS = 30;
   localparam int ALL_CHAINS = TOP_CHAINS + SLICE_COUNT * SLICE_CHAINS;
 
   // APB
