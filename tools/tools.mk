@@ -1,0 +1,48 @@
+# SYNTHESIS, LAYOUT, SIMULATION AND EQUIVALENCE
+SYNTH_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+TOOL_THREADS ?= 4
+LAYOUT_THREADS ?= $(TOOL_THREADS)
+SYNTH_VT ?= RVT LVT SLVT
+SYNTH_EFFORT ?= medium
+
+# $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,BLACKBOXES)
+# Writes OUT_DIR/synth.v, its reports and the stages that guide the equivalence check.
+define synthesize
+	mkdir -p $(2)
+	rm -rf $(2)/stages
+	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_SOURCES="$(4)" SYNTH_BLACKBOXES="$(5)" \
+	SYNTH_VIEW=$(VIEW_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(TOOL_THREADS) \
+	  $(SYNTH_TOOL) --run-record $(2)/synth.run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { tail -40 $(2)/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(2)/synth.log | tail -1
+endef
+
+# $(call layout,SCRIPT,LOG[,VARIABLES])
+# Runs one stage script of the layout flow with VARIABLES in its environment; the script reads
+# and writes its own databases.
+define layout
+	mkdir -p $(dir $(2))
+	$(3) $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 \
+	  || { tail -40 $(2); exit 1; }
+endef
+
+# $(call equivalence,TOP,NETLIST,STAGES,DIR,SOURCES)
+# Proves a netlist of the flow equal to the RTL with the job eqcheck/TOP.yaml: scan held off, the
+# scan outputs taken off both sides, registers free from a reset of four cycles. The checker
+# refuses paths through links and inputs in its own folder, so it runs in the real folder with its
+# inputs in in/.
+define equivalence
+	rm -rf $(4)
+	mkdir -p $(4)/in
+	$(SYNTH_TOOL) ref --top $(1) $$(sed 's/^/--lib /' $(VIEW_DIR)/libs_SS.txt) --remove-port scan_out \
+	  -o $(4)/in/ref.v $(5) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; exit 1; }
+	tclsh tools/eqcheck/drop_port.tcl $(2) $(4)/in/net.v scan_out
+	cp -r $(3) $(4)/in/stages
+	sed -e "s|@LIBS@|$$(sed "s/.*/'&'/" $(VIEW_DIR)/libs_SS.txt | paste -sd, -)|" tools/eqcheck/$(1).yaml > $(4)/job.yaml
+	cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -15 eqcheck.log; exit $$status
+endef
