@@ -1,0 +1,99 @@
+# APPROVED VIEW
+VIEW_DIR ?= build/view
+
+view: $(VIEW_DIR)/removed.txt
+
+$(VIEW_DIR)/removed.txt: scripts/setup_view.tcl
+	tclsh scripts/setup_view.tcl $(VIEW_DIR)
+
+# RTL
+# ENGINES=1 on the command line synthesizes a trial with a copy of the package in the build folder.
+ifeq ($(ENGINES),)
+SYNTH_PACKAGE := rtl/frc_pkg.sv
+SYNTH_TAG :=
+else
+SYNTH_PACKAGE := build/flow/engines$(ENGINES)/frc_pkg.sv
+SYNTH_TAG := _engines$(ENGINES)
+
+$(SYNTH_PACKAGE): rtl/frc_pkg.sv
+	mkdir -p $(@D)
+	sed 's/localparam int ENGINES = [0-9]*;/localparam int ENGINES = $(ENGINES);/' $< > $@
+	grep -q 'localparam int ENGINES = $(ENGINES);' $@
+endif
+RTL_SOURCES ?= $(SYNTH_PACKAGE) $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+# SYNTHESIS
+SLICE_BUILD ?= build/frc_slice
+TOP_BUILD ?= build/peel_frc
+SLICE_NETLIST := $(SLICE_BUILD)/synth$(SYNTH_TAG)/synth.v
+TOP_NETLIST := $(TOP_BUILD)/synth$(SYNTH_TAG)/synth.v
+
+synth-frc_slice: $(SLICE_NETLIST)
+synth-peel_frc: $(TOP_NETLIST)
+
+$(SLICE_NETLIST): $(RTL_SOURCES) constraints/frc_slice.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt
+	$(call synthesize,frc_slice,$(@D),constraints/frc_slice.sdc,$(RTL_SOURCES),none)
+
+# The slice is a hardened block at the top, so the top is built with it as a black box.
+$(TOP_NETLIST): $(RTL_SOURCES) constraints/peel_frc.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt
+	$(call synthesize,peel_frc,$(@D),constraints/peel_frc.sdc,$(RTL_SOURCES),frc_slice)
+
+# SLICE LAYOUT
+# Each stage reads the database of the one before and writes its own, so make restarts from the
+# first stage whose inputs changed.
+SLICE_COMMON := flow/common/read_view.tcl flow/common/rc.tcl flow/common/load_stage.tcl \
+                flow/frc_slice/setup.tcl constraints/frc_slice.sdc $(VIEW_DIR)/removed.txt
+
+$(SLICE_BUILD)/%: export FLOW_BUILD = $(SLICE_BUILD)
+$(SLICE_BUILD)/%: export FLOW_VIEW = $(VIEW_DIR)
+
+floorplan-frc_slice: $(SLICE_BUILD)/2_floorplan.odb
+pdn-frc_slice: $(SLICE_BUILD)/3_pdn.odb
+scan-frc_slice: $(SLICE_BUILD)/4_scan.odb
+place-frc_slice: $(SLICE_BUILD)/5_place.odb
+cts-frc_slice: $(SLICE_BUILD)/6_cts.odb
+route-frc_slice: $(SLICE_BUILD)/7_route.odb
+views-frc_slice: $(foreach corner,SS TT FF,$(SLICE_BUILD)/views/frc_slice_$(corner).lib)
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth/synth.v flow/frc_slice/floorplan.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/floorplan.tcl,$(SLICE_BUILD)/logs/2_floorplan.log)
+
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb flow/frc_slice/pdn.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/pdn.tcl,$(SLICE_BUILD)/logs/3_pdn.log)
+
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_pdn.odb flow/frc_slice/scan.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/scan.tcl,$(SLICE_BUILD)/logs/4_scan.log)
+
+$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_scan.odb flow/frc_slice/place.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/place.tcl,$(SLICE_BUILD)/logs/5_place.log)
+
+$(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/5_place.odb flow/frc_slice/cts.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/cts.tcl,$(SLICE_BUILD)/logs/6_cts.log)
+
+$(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_cts.odb flow/frc_slice/route.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/route.tcl,$(SLICE_BUILD)/logs/7_route.log)
+
+# Abstract and one Liberty view per corner, each corner in a session of its own.
+$(SLICE_BUILD)/views/frc_slice_%.lib: $(SLICE_BUILD)/7_route.odb flow/frc_slice/views.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/views.tcl,$(SLICE_BUILD)/logs/8_views_$*.log,VIEW_CORNER=$*)
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan-frc_slice: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/5_place.odb scripts/check_floorplan.tcl
+	$(call layout,scripts/check_floorplan.tcl,$(SLICE_BUILD)/logs/check_floorplan.log,\
+	  CHECK_STAGE=floorplan CHECK_DB=$(SLICE_BUILD)/2_floorplan.odb)
+	grep -h '^ok\|^FAIL\|^check_floorplan' $(SLICE_BUILD)/logs/check_floorplan.log
+	$(call layout,scripts/check_floorplan.tcl,$(SLICE_BUILD)/logs/check_placed.log,\
+	  CHECK_STAGE=placed CHECK_DB=$(SLICE_BUILD)/5_place.odb)
+	grep -h '^ok\|^FAIL\|^check_floorplan' $(SLICE_BUILD)/logs/check_placed.log
+
+# EQUIVALENCE
+# The last netlist of the slice's flow against the RTL.
+eqcheck-frc_slice: $(SLICE_BUILD)/5_place.v
+	$(call equivalence,frc_slice,$(SLICE_BUILD)/5_place.v,$(SLICE_BUILD)/synth/stages,\
+	  $(SLICE_BUILD)/eqcheck,$(RTL_SOURCES))
+
+$(SLICE_BUILD)/5_place.v: $(SLICE_BUILD)/5_place.odb
+
+.PHONY: eqcheck-frc_slice view synth-frc_slice synth-peel_frc floorplan-frc_slice pdn-frc_slice scan-frc_slice \
+        place-frc_slice cts-frc_slice route-frc_slice views-frc_slice \
+        check-floorplan-frc_slice

@@ -1,0 +1,42 @@
+set corners {SS FF}
+set ::clock_tree_built 1
+source flow/frc_slice/setup.tcl
+set stage_in $build/6_cts.odb
+source flow/common/load_stage.tcl
+set reports $build/reports
+
+# GLOBAL ROUTE
+# A few gcell edges near the pin rows stay over capacity at this start; the detailed router is
+# left to clear them, and its marker count decides.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -congestion_report_file $reports/7_congestion.rpt -allow_congestion
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_timing -setup
+repair_timing -hold -hold_margin 6
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt -allow_congestion
+
+# DETAILED ROUTE
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports/7_route_drc.rpt
+# Each threshold has fillers of its own implant, so all three are offered.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# REPORTS
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $reports/7_route_slack.rpt
+report_tns -digits 1 >> $reports/7_route_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/7_route_slack.rpt
+report_tns -min -digits 1 >> $reports/7_route_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/7_route_slack.rpt
+report_design_area >> $reports/7_route_slack.rpt
+
+write_db $build/7_route.odb
+write_def $build/7_route.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $build/7_route.v
