@@ -14,6 +14,18 @@ sdc = ["constraints/frc_slice.sdc"]
 name = "shift"
 sdc = ["constraints/frc_slice.sdc"]
 
+[[corner]]
+name = "SS"
+lib = ["build/view/lib/asap7sc7p5t_*_SS_nldm_*.lib.gz"]
+
+[[corner]]
+name = "TT"
+lib = ["build/view/lib/asap7sc7p5t_*_TT_nldm_*.lib.gz"]
+
+[[corner]]
+name = "FF"
+lib = ["build/view/lib/asap7sc7p5t_*_FF_nldm_*.lib.gz"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
@@ -25,6 +37,63 @@ model = ["models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
+
+# SLICE PORT BUDGETS
+# Derived in the slice constraints from the spine paths of the top.
+[[timing.port]]
+name = "q_*"
+modes = ["func"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "evt_*"
+modes = ["func"]
+output_ns = [0.0, 0.60]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.70]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
