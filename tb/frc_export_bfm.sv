@@ -36,7 +36,7 @@ package frc_export_pkg;
     endfunction
 
     // Called at each falling edge with the block's ready for the coming edge.
-    function bit step(logic ready);
+    function bit step(logic ready, output bit valid_out, output quad_t current_out);
       if (taken) begin
         valid = 1'b0;
         taken = 1'b0;
@@ -57,6 +57,8 @@ package frc_export_pkg;
         accepted++;
         last_accept_cycle = cycle;
       end
+      valid_out = valid;
+      current_out = current;
       return taken;
     endfunction
   endclass

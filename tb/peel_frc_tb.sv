@@ -212,24 +212,28 @@ module peel_frc_tb;
   function automatic void export_step();
     bit taken0;
     bit taken1;
-    taken0 = link0.step(exp0_ready);
-    taken1 = link1.step(exp1_ready);
-    exp0_valid = link0.valid;
-    {exp0_tile, exp0_quad, exp0_mask, exp0_data} = link0.current;
-    exp1_valid = link1.valid;
-    {exp1_tile, exp1_quad, exp1_mask, exp1_data} = link1.current;
+    bit valid0;
+    bit valid1;
+    quad_t current0;
+    quad_t current1;
+    taken0 = link0.step(exp0_ready, valid0, current0);
+    taken1 = link1.step(exp1_ready, valid1, current1);
+    exp0_valid = valid0;
+    {exp0_tile, exp0_quad, exp0_mask, exp0_data} = current0;
+    exp1_valid = valid1;
+    {exp1_tile, exp1_quad, exp1_mask, exp1_data} = current1;
     if (trace && (taken0 || taken1))
       note($sformatf("taken%s%s", taken0 ? $sformatf(" link 0 tile %0d quad %0d mask %08h", link0.current.tile, link0.current.quad, link0.current.mask) : "",
                      taken1 ? $sformatf(" link 1 tile %0d quad %0d mask %08h", link1.current.tile, link1.current.quad, link1.current.mask) : ""));
     if (taken0) begin
-      reference.apply(link0.current);
+      reference.apply(current0);
       quads_since_reset++;
     end
     if (taken1) begin
-      reference.apply(link1.current);
+      reference.apply(current1);
       quads_since_reset++;
     end
-    if (measuring && (!link0.valid || !link1.valid))
+    if (measuring && (!valid0 || !valid1))
       idle_link_cycles++;
   endfunction
 
