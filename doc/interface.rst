@@ -245,8 +245,9 @@ reset synchronizer) and the scan ports.
    * - ``rst_n``
      - in
      - 1
-     - Synchronized core reset from the top. The slice registers it once more
-       before use.
+     - Synchronized core reset from the top. It clears ``q_ready`` and
+       ``rx_ready`` directly, and the slice registers it once more for the rest
+       of its logic.
    * - ``q_valid``
      - in
      - 1
@@ -680,9 +681,13 @@ Reset at the ports
 
 For the core reset let R1 be the first rising edge of ``clk`` at which
 ``rst_n`` is low, and D1 the first rising edge at which it is high again. The
-synchronized core reset is asserted from R2 to D2. For the APB reset, A1 and
-B1 are the same edges of ``pclk`` for ``presetn``. A reset pulse lasts at
-least 3 cycles of its clock, with the clock running.
+synchronized core reset is asserted from R2 to D2. The flops that drive the
+ready and link-up ports take it directly, so they are cleared at R3. The rest
+of the top and the slices take it through one more register, so their logic
+is cleared at every edge from R4 to D3 and runs again from D4. Every ready
+port therefore closes one edge before the logic behind it enters reset. For
+the APB reset, A1 and B1 are the same edges of ``pclk`` for ``presetn``. A
+reset pulse lasts at least 3 cycles of its clock, with the clock running.
 
 .. list-table::
    :header-rows: 1
@@ -692,30 +697,35 @@ least 3 cycles of its clock, with the clock running.
      - Core reset
      - After the core reset
    * - ``exp*_ready``
-     - Low from the cycle after R2. A quad taken at R2 or earlier is lost
-       with the rest of the core state.
-     - High again from the cycle after D259 (the tile-state initialisation
-       writes rows at D3 to D258), if an entry is free, the block is enabled
-       and no flush runs. The first quad can be taken at D260.
+     - Can be high up to the cycle after R2, low from the cycle after R3. A
+       quad taken at R3 or earlier is lost with the rest of the core state.
+     - High again from the cycle after D260 (the tile-state initialisation
+       writes rows at D4 to D259), if an entry is free, the block is enabled
+       and no flush runs. The first quad can be taken at D261.
    * - ``l2_link_up``
-     - Low from the cycle after R2.
-     - High from the cycle after D259, together with ``exp*_ready``.
+     - Unchanged up to the cycle after R2, low from the cycle after R3.
+     - High from the cycle after D260, together with ``exp*_ready``.
    * - ``l2_req_valid``
-     - Can be high in the cycle after R2, low from the cycle after R3.
+     - Can be high up to the cycle after R3, low from the cycle after R4.
      - No beat before L2 has granted a request credit.
    * - ``l2_rsp_credit``
-     - Low from the cycle after R3 at the latest.
-     - First pulse in the cycle after D260.
+     - Can be high up to the cycle after R3, low from the cycle after R4. L2
+       ignores a pulse in the cycle after R3, because ``l2_link_up`` is
+       already low.
+     - First pulse in the cycle after D261.
    * - ``q_``, ``tx_``, ``rx_`` of the slices
-     - Slices reset one cycle after the top. ``tx_ready`` is low from the
-       cycle after R2.
-     - No quad, request or fill beat moves before D260.
+     - ``q_ready``, ``tx_ready`` and ``rx_ready`` are low from the cycle
+       after R3. ``tx_valid`` can be high in the cycle after R3 and is low
+       from the cycle after R4.
+     - No quad, request or fill beat moves before D262. The slices'
+       ``q_ready`` can be high from the cycle after D4.
    * - ``dep_*``
      - Unaffected.
      - Unaffected.
    * - APB
-     - STATUS[0] falls, and core-side accesses fail as in the access rules.
-       CTRL keeps its value.
+     - The core-ready flag is low from the cycle after R4, and STATUS[0]
+       follows within 3 ``pclk`` cycles. Core-side accesses then fail as in
+       the access rules. CTRL keeps its value.
      - STATUS[0] rises within 3 ``pclk`` cycles after ``l2_link_up`` rises.
        Core-side accesses then complete normally.
 

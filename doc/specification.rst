@@ -227,9 +227,11 @@ Each domain has its own active-low reset, ``rst_n`` for the core and
 ``presetn`` for APB. Each passes a reset synchronizer of two plain flops that
 synchronizes both edges, so the synchronized reset is an ordinary timed
 signal. Every flop resets synchronously from it, because the scan flops have
-no reset pin. The slice takes the top's synchronized core reset and registers
-it once more for fan-out, so a slice enters and leaves reset one cycle after
-the top. The depth-return stages have no reset.
+no reset pin. Only the flops that drive the ready and link-up ports take the
+synchronized core reset directly. The rest of the top and every slice
+register it once more for fan-out, so their logic enters and leaves reset one
+cycle after the ports, and no port takes a transfer into logic that is in
+reset. The depth-return stages have no reset.
 
 A reset pulse must last at least 3 cycles of its own clock, with the clock
 running. After the core reset ends, the top initialises the tile state (256
