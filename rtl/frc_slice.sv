@@ -703,43 +703,55 @@ module frc_slice
     end
   end
 
+  // A check starts once core_rst_n has been high for four samples: the reset stages start unset in a
+  // simulation, and $past reads 0 before the first sample.
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine_check
     newest_pointer_word_compared: assert property (@(posedge clk) disable iff (!core_rst_n)
-      compared_valid[e] && written_ptr_valid[compared_pixel[e]] && written_ptr_row[compared_pixel[e]] == compared_row[e]
+      $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+      && compared_valid[e] && written_ptr_valid[compared_pixel[e]] && written_ptr_row[compared_pixel[e]] == compared_row[e]
       |-> compared_ptr[e] == written_ptr[compared_pixel[e]]);
 
     newest_fragment_row_compared: assert property (@(posedge clk) disable iff (!core_rst_n)
-      compared_valid[e] && !compared_ptr[e][PW_EXPANDED] && written_frag_valid[compared_pixel[e]]
+      $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+      && compared_valid[e] && !compared_ptr[e][PW_EXPANDED] && written_frag_valid[compared_pixel[e]]
       && written_frag_row[compared_pixel[e]] == compared_row[e]
       |-> compared_frag[e] == written_frag[compared_pixel[e]]);
   end
 
   for (genvar p = 0; p < PIXELS; p++) begin : g_bank_check
     bank_read_and_write_apart: assert property (@(posedge clk) disable iff (!core_rst_n)
-      !(pipe_read[p] && pipe_write[p]));
+      $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+      |-> !(pipe_read[p] && pipe_write[p]));
 
     bank_write_to_resident_tile: assert property (@(posedge clk) disable iff (!core_rst_n)
-      pipe_write[p] |-> tag_valid[bank_addr[p][ROW_W-1 -: TSLOT_W]]);
+      $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+      && pipe_write[p] |-> tag_valid[bank_addr[p][ROW_W-1 -: TSLOT_W]]);
 
     pipeline_idle_during_transfer: assert property (@(posedge clk) disable iff (!core_rst_n)
-      xfer_own |-> !pipe_read[p] && !pipe_write[p]);
+      $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+      && xfer_own |-> !pipe_read[p] && !pipe_write[p]);
   end
 
   spill_row_free_at_allocation: assert property (@(posedge clk) disable iff (!core_rst_n)
-    alloc_valid |-> free_count != '0);
+    $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+    && alloc_valid |-> free_count != '0);
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_ahead_check
     read_ahead_lands_as_merge: assert property (@(posedge clk) disable iff (!core_rst_n)
-      read_ahead[e] |=> w_merge[e] && w_read_ahead[e]);
+      $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+      && read_ahead[e] |=> w_merge[e] && w_read_ahead[e]);
   end
 
   read_ahead_data_used_first: assert property (@(posedge clk) disable iff (!core_rst_n)
-    freeze && seq_spill_ce && !seq_spill_we |-> !(|(w_read_ahead & w_merge)));
+    $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+    && freeze && seq_spill_ce && !seq_spill_we |-> !(|(w_read_ahead & w_merge)));
 
   reserve_victim_is_another_owner: assert property (@(posedge clk) disable iff (!core_rst_n)
-    spill_stall |-> p0_hit && owner_slot != p0_hit_slot && tag_valid[owner_slot] && spill_owners[owner_slot]);
+    $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+    && spill_stall |-> p0_hit && owner_slot != p0_hit_slot && tag_valid[owner_slot] && spill_owners[owner_slot]);
 
   spill_work_outside_transfer: assert property (@(posedge clk) disable iff (!core_rst_n)
-    freeze |-> !xfer_own);
+    $past(core_rst_n, 4) && $past(core_rst_n, 3) && $past(core_rst_n, 2) && $past(core_rst_n)
+    && freeze |-> !xfer_own);
 
 endmodule

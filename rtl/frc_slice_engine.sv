@@ -250,9 +250,11 @@ module frc_slice_engine
   endfunction
 
   pointer_valid_is_referenced: assert property (@(posedge clk) disable iff (!rst_n)
-    w_valid && !w_ptr[PW_EXPANDED] |-> w_ptr[PW_VALID_LSB +: SLOTS] == referenced(w_ptr[15:0]));
+    $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n)
+    && w_valid && !w_ptr[PW_EXPANDED] |-> w_ptr[PW_VALID_LSB +: SLOTS] == referenced(w_ptr[15:0]));
 
   expand_done_only_when_waiting: assert property (@(posedge clk) disable iff (!rst_n)
-    expand_done |-> w_expand && !advance);
+    $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n)
+    && expand_done |-> w_expand && !advance);
 
 endmodule

@@ -672,12 +672,15 @@ module frc_tile_xfer
 
   // CHECKS
   room_has_an_owner: assert property (@(posedge clk) disable iff (!rst_n)
-    state == X_ROOM && free_count < expanded |-> owner_found);
+    $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n)
+    && state == X_ROOM && free_count < expanded |-> owner_found);
 
   tx_loads_only_when_free: assert property (@(posedge clk) disable iff (!rst_n)
-    tx_head_load |-> !tx_valid || tx_ready);
+    $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n)
+    && tx_head_load |-> !tx_valid || tx_ready);
 
   rx_beat_never_overwritten: assert property (@(posedge clk) disable iff (!rst_n)
-    rx_take |-> rx_left <= 3'd1);
+    $past(rst_n, 4) && $past(rst_n, 3) && $past(rst_n, 2) && $past(rst_n)
+    && rx_take |-> rx_left <= 3'd1);
 
 endmodule
