@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 CI_OUT ?= build/ci
 
 .PHONY: help test ci lock function-frc_slice function-peel_frc early-frc_slice early-peel_frc \
-        signoff signoff-frc_slice signoff-peel_frc
+        signoff signoff-frc_slice signoff-peel_frc check-stage-frc_slice
 
 help:
 	@echo "make test       the continuous-integration run (same as make ci)"
@@ -21,25 +21,38 @@ help:
 test: ci
 
 # CONTINUOUS INTEGRATION
-ci: lock function-frc_slice function-peel_frc place-frc_slice check-floorplan-frc_slice \
-    eqcheck-frc_slice early-frc_slice early-peel_frc
+ci: lock function-frc_slice function-peel_frc place-frc_slice check-stage-frc_slice \
+    check-floorplan-frc_slice eqcheck-frc_slice early-frc_slice early-peel_frc
 
 lock:
 	$(SIGNOFF) lock
 
-function-frc_slice:
+function-frc_slice: $(VIEW_DIR)/removed.txt
 	$(SIGNOFF) run signoff/frc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
 	  --out $(CI_OUT)/function_frc_slice
 
-function-peel_frc:
+function-peel_frc: $(VIEW_DIR)/removed.txt
 	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
 	  --out $(CI_OUT)/function_peel_frc
+
+# The placement stage writes its DEF beside the database.
+$(SLICE_BUILD)/5_place.def: $(SLICE_BUILD)/5_place.odb ;
 
 early-frc_slice: $(SLICE_BUILD)/5_place.def
 	$(SIGNOFF) run signoff/frc_slice.toml -j $(SIGNOFF_JOBS) --early $< --out $(CI_OUT)/early_frc_slice
 
-early-peel_frc: $(TOP_NETLIST)
+early-peel_frc: $(TOP_NETLIST) $(VIEW_DIR)/removed.txt
 	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS) --early $< --out $(CI_OUT)/early_peel_frc
+
+# PLACED-STAGE GATE
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+# placement, and a supply pin or net that is not connected.
+check-stage-frc_slice: $(SLICE_BUILD)/5_place.odb flow/common/check_stage.tcl
+	$(call layout,flow/common/check_stage.tcl,$(SLICE_BUILD)/logs/check_stage.log,\
+	  CHECK_DESIGN=frc_slice CHECK_DB=$(SLICE_BUILD)/5_place.odb)
+	@if grep -h 'not found' $(SLICE_BUILD)/logs/check_stage.log; then \
+	  echo "check_stage: a constraint matches nothing"; exit 1; fi
+	grep -h '^FAIL\|^check_stage' $(SLICE_BUILD)/logs/check_stage.log
 
 # SIGN-OFF
 signoff: signoff-frc_slice signoff-peel_frc
