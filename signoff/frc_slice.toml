@@ -27,6 +27,10 @@ name = "FF"
 lib = ["build/view/lib/asap7sc7p5t_*_FF_nldm_*.lib.gz"]
 
 [[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 

@@ -118,6 +118,7 @@ module peel_frc_tb;
   longint reset_fall_edge = 0;                // edges numbered by the falling edge before them
   longint reset_rise_edge = -1;
   bit     link_rise_seen = 1'b0;
+  logic [APB_DATA_W-1:0] ctrl_value = CTRL_RESET;   // last CTRL written without error
   bit     checks_on = 1'b0;                   // outputs are judged once the first reset has acted
   bit     measuring = 1'b0;
   longint idle_link_cycles = 0;
@@ -185,27 +186,35 @@ module peel_frc_tb;
     l2_rsp_slice = slice;
   endfunction
 
-  // Resets: the synchronized reset acts at edge k+2 when rst_n is first sampled low at edge k.
+  // Resets: with rst_n first sampled low at edge k (R1), the port flops clear at k+2 (R3) and the rest at k+3 (R4).
+  // A quad taken at R3 is lost with the core state, so the reference restarts after that edge.
   function automatic void reset_step();
-    if (cycle == reset_fall_edge + 2) begin
+    if (cycle == reset_fall_edge + 3) begin
       reference.reset(0);
       quads_since_reset = 0;
       checks_on = 1'b1;
     end
-    if (trace && cycle >= reset_fall_edge && cycle <= reset_fall_edge + 4)
+    if (trace && cycle >= reset_fall_edge && cycle <= reset_fall_edge + 5)
       note($sformatf("reset edge %0d: ready %b%b link up %b", reset_fall_edge, exp1_ready, exp0_ready, l2_link_up));
-    if (cycle >= reset_fall_edge + 2 && (reset_rise_edge < reset_fall_edge || cycle <= reset_rise_edge + 258)) begin
+
+    // Closed from the cycle after R3 to the cycle after D259
+    if (cycle >= reset_fall_edge + 3 && (reset_rise_edge < reset_fall_edge || cycle <= reset_rise_edge + 259)) begin
       if (exp0_ready !== 1'b0 || exp1_ready !== 1'b0)
-        fail($sformatf("export ready is %b%b %0d cycles after rst_n was first sampled low (low from the cycle after R2), or inside tile-state initialisation",
+        fail($sformatf("export ready is %b%b %0d cycles after rst_n was first sampled low (low from the cycle after R3), or inside tile-state initialisation",
                        exp1_ready, exp0_ready, cycle - reset_fall_edge));
       if (l2_link_up !== 1'b0)
-        fail($sformatf("l2_link_up is %b %0d cycles after rst_n was first sampled low (low from the cycle after R2), or inside tile-state initialisation",
+        fail($sformatf("l2_link_up is %b %0d cycles after rst_n was first sampled low (low from the cycle after R3), or inside tile-state initialisation",
                        l2_link_up, cycle - reset_fall_edge));
     end
+
+    // Open in the cycle after D260
     if (reset_rise_edge > reset_fall_edge && !link_rise_seen && l2_link_up === 1'b1) begin
       link_rise_seen = 1'b1;
-      if (cycle != reset_rise_edge + 259)
-        fail($sformatf("l2_link_up rose in the cycle after D%0d of the core reset, expected after D259", cycle - reset_rise_edge));
+      if (cycle != reset_rise_edge + 260)
+        fail($sformatf("l2_link_up rose in the cycle after D%0d of the core reset, expected after D260", cycle - reset_rise_edge));
+      if (ctrl_value[0] && (exp0_ready !== 1'b1 || exp1_ready !== 1'b1))
+        fail($sformatf("export ready is %b%b when l2_link_up rises with the pool empty and the block enabled, both expected high",
+                       exp1_ready, exp0_ready));
     end
   endfunction
 
@@ -223,8 +232,8 @@ module peel_frc_tb;
     exp1_valid = valid1;
     {exp1_tile, exp1_quad, exp1_mask, exp1_data} = current1;
     if (trace && (taken0 || taken1))
-      note($sformatf("taken%s%s", taken0 ? $sformatf(" link 0 tile %0d quad %0d mask %08h", link0.current.tile, link0.current.quad, link0.current.mask) : "",
-                     taken1 ? $sformatf(" link 1 tile %0d quad %0d mask %08h", link1.current.tile, link1.current.quad, link1.current.mask) : ""));
+      note($sformatf("taken%s%s", taken0 ? $sformatf(" link 0 tile %0d quad %0d mask %08h", current0.tile, current0.quad, current0.mask) : "",
+                     taken1 ? $sformatf(" link 1 tile %0d quad %0d mask %08h", current1.tile, current1.quad, current1.mask) : ""));
     if (taken0) begin
       reference.apply(current0);
       quads_since_reset++;
@@ -290,6 +299,7 @@ module peel_frc_tb;
     logic [APB_DATA_W-1:0] unused;
     int waits;
     u_apb.access(1'b1, address, data, unused, error, waits);
+    if (address == CTRL && error === 1'b0) ctrl_value = data & CTRL_RESET;
   endtask
 
   task automatic apb_expect_read(logic [APB_ADDR_W-1:0] address, logic [APB_DATA_W-1:0] expected, string name);
@@ -572,6 +582,19 @@ module peel_frc_tb;
 
   task automatic drain_links();
     while (!(link0.empty() && link1.empty())) @(posedge clk);
+  endtask
+
+  // The pool is empty once QUADS, counting the quads that the slices took, reaches the quads the links gave.
+  task automatic wait_pool_empty();
+    logic [APB_DATA_W-1:0] quads;
+    int polls = 0;
+    drain_links();
+    do begin
+      apb_read_ok(QUADS, quads, "QUADS");
+      polls++;
+    end while (quads !== 32'(quads_since_reset) && polls < 1000);
+    if (quads !== 32'(quads_since_reset))
+      fail($sformatf("QUADS stays at %0d, the links gave %0d quads since the core reset", quads, quads_since_reset));
   endtask
 
   // Restart from a core reset alone, with the clear color back at its reset value.
@@ -983,7 +1006,9 @@ module peel_frc_tb;
     wait_link_up();
     if (l2.dropped_jobs == jobs) fail("core reset: the waiting fill was not cancelled");
 
-    // Reset again inside tile-state initialisation
+    // Reset soon after link up, then again inside tile-state initialisation
+    wait_cycles(100);
+    core_reset(3);
     wait_cycles(100);
     core_reset(3);
     wait_link_up();
@@ -1063,7 +1088,7 @@ module peel_frc_tb;
     if (link0.accepted + link1.accepted != count)
       fail("quads were taken while CTRL block enable was low");
     apb_write_ok(CTRL, CTRL_RESET, "CTRL");
-    drain_links();
+    wait_pool_empty();
 
     // Slice 2 disabled: other slices go on
     apb_write_ok(CTRL, CTRL_RESET & ~32'h40, "CTRL");
@@ -1127,6 +1152,7 @@ module peel_frc_tb;
     wait_cycles(200);
     @(negedge pclk);
     presetn = 1'b0;
+    ctrl_value = CTRL_RESET;
     count = link0.accepted + link1.accepted;
     repeat (6) @(negedge pclk);
     if (link0.accepted + link1.accepted == count)
