@@ -7,12 +7,22 @@ and were given only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show (DR-1 to DR-12). A second
 review of the corrected plan found six more (R2-1 to R2-6). The replacement of
 squash and replay by the spill reserve changed the architecture, and its row
-(AC-1) records the cases worked for it. Every fix below is in the Peel-FRC
+(AC-1) records the cases worked for it. Synthesis and layout have since found
+four faults of the plan (IM-1 to IM-4). Every fix below is in the Peel-FRC
 specification and the Peel-FRC interface.
 
-Covering runs are testbench runs (``test=...``), the protocol models run by
-``make model`` (tile protocol model, slice pipeline model), and run records
-under ``runs/``. A run marked "planned" does not exist yet.
+Covering runs are the eight testbench runs (``test=workload``,
+``test=random`` with seeds 1 and 2, ``test=l2stress``, ``test=directed``,
+``test=core_reset``, ``test=apb`` and ``test=flush``), the two Murphi models
+run by ``make model``, and the run records under ``runs/``. At commit e4a233d
+all eight testbench runs pass on the RTL, with the design's assertions
+enabled. The sign-off mutant check's run without a mutant still fails seven of
+them on the RTL as the synthesis front end reads it, and that miss is listed
+in the sign-off pending list. Both models pass, and each variant with a rule
+switched off or a limit tightened stops on its own error (Protocol models,
+section Results). A
+run marked "planned" does not exist yet, and "open" marks a fix that its run
+does not yet show to hold.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +40,8 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - high
      - The link buffers form one pool. Each slice takes the oldest entry for
        it, link 0 first on a tie.
-     - ``test=workload``, interleaved pattern, quads per 1,000 cycles
-       at least 1,980
+     - ``test=workload``, interleaved pattern, 2,000 quads per 1,000 cycles
+       against 1,980 (passes)
    * - DR-2
      - A younger quad of one tile passes an older one. Slice 1 is busy, X
        (slice 1) heads link 0 with Y (tile T, quad 5, red) behind it, and Z
@@ -39,7 +49,7 @@ under ``runs/``. A run marked "planned" does not exist yet.
        before Y and quad 5 ends red.
      - high
      - As DR-1. The oldest entry for the slice wins.
-     - ``test=directed``, this sequence against the reference model
+     - ``test=directed``, this sequence against the reference model (passes)
    * - DR-3
      - Fill beats arrive faster than the banks can write them. A pointer beat
        needs 4 write cycles and a spill beat 2. A tile with 64 expanded
@@ -48,8 +58,8 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - ``rx_`` has a ready. The top returns a response credit only when the
        slice takes the beat, and a slice never makes fill acceptance wait on
        its own requests.
-     - ``test=l2stress``, fully expanded tiles at full L2 rate, no
-       beat lost, data against the model
+     - ``test=l2stress``, fully expanded tiles at full L2 rate against the
+       model (passes)
    * - DR-4
      - A fill brings expanded pixels into a full spill. 15 tiles own all 64
        rows and slot 15 is free. A miss to a tile with 6 expanded pixels
@@ -58,8 +68,8 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - A fill comes in two requests. The spill beats are asked for after the
        slice has counted the expanded pixels and evicted spill owners until
        they fit.
-     - ``test=directed`` with this state; ``make model``,
-       tile protocol model
+     - ``test=directed`` with this state (passes); ``make model``, tile
+       protocol model (passes)
    * - DR-5
      - The spill-full victim has a younger quad in flight. Tile A owns 60
        rows and tile B 4. Q1 (tile A) must expand at P3 while Q2 (tile B) has
@@ -69,9 +79,10 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - First fixed by squash and replay, now by the spill reserve (AC-1). No
        quad finds the spill full at P3, and the reserve evicts only with the
        pipeline empty.
-     - ``test=directed`` with this state and an assertion that no
-       write reaches a slot that is not resident; planned: ``make model``,
-       slice pipeline model
+     - ``test=directed`` with this state, and the slice's assertion that no
+       write reaches a slot that is not resident (passes); ``make model``,
+       slice pipeline model (passes, and without the reserve finds the spill
+       full at P3)
    * - DR-6
      - A core reset alone breaks the L2 link. Slice 1 has sent 10 of 23
        evict beats when ``rst_n`` falls. L2 keeps the partial packet and its
@@ -81,8 +92,8 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - ``l2_link_up`` is low in reset and initialisation, and L2 then
        discards partial packets and clears both credit counts. The depth
        stages have no reset.
-     - ``test=core_reset``, resets in mid-evict and mid-fill,
-       depth beats checked through the reset
+     - ``test=core_reset``, resets in mid-evict and mid-fill, depth beats
+       checked through the reset (passes)
    * - DR-7
      - APB hangs during a core reset. Software polls a counter while
        ``rst_n`` is held low, no acknowledge returns and PREADY stays low. A
@@ -91,45 +102,48 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - The core-ready flag is synchronized into ``apb_clk``. While it is low
        a core-side access fails at once with PSLVERR and starts no
        handshake.
-     - ``test=apb``, polls and a flush through a core reset with a
-       watchdog on PREADY
+     - ``test=apb``, polls and a flush through a core reset with a watchdog
+       on PREADY (passes)
    * - DR-8
      - The top has more flops than its chains hold. Skid buffers, per-slice
        ``q_``, ``tx_`` and ``rx_`` registers and the depth stages give 14,227
        flops, 593 per chain over 24 chains, and exceed the 14,000-cell top.
      - high
-     - No per-slice registers in the top. 28 chains, and the top's size
-       restated from the first synthesis (now estimated at about 10,000
-       flops and 24,000 cells with three pool entries per link).
-     - planned: first synthesis cell counts in ``runs/``; planned:
-       chain-length check on the stitched netlist
+     - No per-slice registers in the top. The top's size is restated from the
+       first synthesis (35,542 cells, 11,325 flops) and its chains from that
+       count (IM-4).
+     - runs/ record: first synthesis; planned: chain-length check on the
+       stitched netlist
    * - DR-9
      - A 50 um spine cannot carry the east-west nets. A vertical cut at the
        die centre carries about 3,700 nets against about 2,130 usable tracks.
      - medium
-     - M6 over all four slices is kept for east-west top nets, timed
-       unbuffered. Our own count of the cut is about 6,400 nets, so the
-       spine starts at 90 um and global routing sizes it.
-     - planned: top global-route congestion and placed timing of these nets
-       in ``runs/``
+     - The spine is sized by global routing, at 102.6 um with paired export
+       pins (IM-1) and per-side L2 registers, which leave about 4,220 nets
+       across the centre. Forcing these nets onto M6 over the slices did not
+       help.
+     - runs/ record: top spine (3,192 overflow, reported routable, on a
+       stand-in slice abstract); open: rerun on the slice's final abstract
    * - DR-10
      - Nine macros in one row take 133.6 um, and their pins need about 56 um
        of escape channels, which leaves no room in 190 um for the hold
        buffers at about 990 macro inputs.
      - medium
-     - The pointer banks stand in two columns of two, the slice is 200 x
-       115 um, and the macros' clock pins join the register tree.
-     - planned: slice global-route congestion at the macro pins and the
-       hold-buffer count in ``runs/``
+     - The pointer banks stand in two columns of two, each channel is sized
+       by its column's pin count, and the macros' clock pins join the
+       register tree.
+     - runs/ record: slice floorplan (3,746 hold buffers, hold met by 7.2 ps
+       after the clock tree); open: the slice does not route yet
    * - DR-11
      - An export port takes a quad at the edge on which the reset acts.
        ``exp0_ready`` is a register with a synchronous reset and is still 1
        at the first edge after ``rst_n`` falls.
      - medium
-     - ``exp*_ready`` is gated by the synchronized core reset, so no quad is
-       taken at an edge at which the pool is reset.
-     - ``test=core_reset``, no quad counted as taken from that edge
-       on
+     - ``exp*_ready`` is cleared by the synchronized core reset one edge
+       before the pool's logic, so no quad is taken into a pool in reset. A
+       quad taken before then is lost with the rest of the core state.
+     - ``test=core_reset``, ready checked low from the cycle after R3 and the
+       reference restarted at R3 (passes)
    * - DR-12
      - Allocating before freeing expands a pixel needlessly. A pixel holds
        four colors and a quad covers every sample that points to slot 0 with
@@ -137,7 +151,7 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - medium
      - A slot is free when no uncovered sample points to it (and, after
        R2-4, no covered sample matches it).
-     - ``test=directed`` against the reference model
+     - ``test=directed``, free-slot case against the reference model (passes)
    * - R2-1
      - A miss evicts a tile with an unwritten older quad. Q1 of tile B is in
        P1 to P3 when Q2 misses at P0 and B is taken as the victim. B's
@@ -146,8 +160,9 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - high
      - Only P0 holds, and no eviction or fill starts until every older quad
        has completed P4.
-     - planned: ``make model``, slice pipeline model; ``test=random
-       seed=1`` and ``seed=2`` against the reference model
+     - ``make model``, slice pipeline model (passes, and without the drain
+       writes into a slot that is not resident); ``test=random`` seeds 1 and
+       2 (pass)
    * - R2-2
      - L2 answers a fill from before a core reset. The reset falls while L2
        holds an accepted FILL, and after link up L2 sends its beats to a
@@ -155,8 +170,9 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - high
      - While ``l2_link_up`` is low, L2 cancels every accepted request that it
        has not fully answered and drops every response beat not yet sent.
-     - ``test=core_reset``, resets in mid-fill; ``make model``, tile
-       protocol model
+     - ``test=core_reset``, resets in mid-fill (passes); ``make model``, tile
+       protocol model (passes, and without the cancellation L2 answers the
+       old fill)
    * - R2-3
      - A reset asserted asynchronously reaches ``exp*_ready`` and
        ``l2_link_up`` at any time in the cycle, so the sender's flops sample
@@ -165,8 +181,9 @@ under ``runs/``. A run marked "planned" does not exist yet.
      - Both edges of each reset pass a synchronizer of plain flops, and every
        flop resets synchronously. The outputs change only after clock edges
        and are timed.
-     - ``test=core_reset`` with ``rst_n`` at random phases;
-       planned: placed timing in ``runs/``
+     - ``test=core_reset`` with ``rst_n`` at random phases (passes); runs/
+       record: top spine, placed timing at the slow corner; planned: timing
+       after the clock tree
    * - R2-4
      - The free-slot rule of DR-12 overwrites a matched fragment. Every
        sample is covered, samples 0 to 3 are red (slot 0) and 4 to 7 yellow.
@@ -174,22 +191,22 @@ under ``runs/``. A run marked "planned" does not exist yet.
        then read yellow.
      - high
      - A slot is kept when a covered sample of this quad matches it.
-     - ``test=directed`` with this case; ``test=random seed=1`` and
-       ``seed=2``
+     - ``test=directed``, free-slot case; ``test=random`` seeds 1 and 2 (all
+       pass)
    * - R2-5
      - With two pool entries per link and a registered ready, slices that
        take quads on the same cycle parity leave the block at 1.5 quads per
        cycle.
      - high
      - Three pool entries per link.
-     - ``test=workload``, paired pattern, quads per 1,000 cycles at least
-       1,980
+     - ``test=workload``, paired pattern, 2,000 quads per 1,000 cycles
+       (passes)
    * - R2-6
      - No flush-done status. Software cannot tell when a flush has put every
        tile into L2.
      - medium
      - FLUSH reads busy in bit 0 until the last evict beat has been sent.
-     - ``test=flush``
+     - ``test=flush`` (passes)
    * - AC-1
      - Squash and replay (the first fix of DR-5) needs a replay buffer for
        the samples of three quads (about 3,200 flops), a squash of P0 to P2
@@ -203,6 +220,41 @@ under ``runs/``. A run marked "planned" does not exist yet.
        fill runs with the pipeline empty, so every other owner can be
        evicted and all 64 rows freed. A reserve eviction waits only for
        request credits, with no fill outstanding.
-     - planned: ``make model``, slice pipeline model; ``test=directed``, a
-       miss that needs every spill row; planned: a directed case with 61 rows
-       owned by the quad's tile; ``test=l2stress``
+     - ``make model``, slice pipeline model (passes); ``test=directed``, a
+       miss that needs every spill row (passes); ``test=l2stress`` (passes);
+       planned: a directed case with 61 rows owned by the quad's tile
+   * - IM-1
+     - At the plan's 70.2 um spine the top's global route overflowed by
+       916,241. The export links entered split west and east, mirroring the
+       slices' ``q_`` pins, so each pool bit's pins were symmetric about the
+       centre and the placer scattered the pool's bit columns over the spine.
+     - high
+     - Each ``exp0_`` bit enters beside the same ``exp1_`` bit, the pairs
+       folded out from the centre in the slices' ``q_`` pin order, and the
+       spine is 102.6 um.
+     - runs/ record: top spine (3,192 at 102.6 um); open: rerun on the
+       slice's final abstract, whose ``q_`` pins spread along its edge
+   * - IM-2
+     - With the plan's bank order F0 F1 P0/P1 spill P2/P3 F2 F3, each engine
+       (pixels e and e + 2) wired across the whole slice, and 37% of the
+       slice was over routing capacity at placement.
+     - high
+     - Banks ordered by engine, F0 F2 P0/P2 spill P1/P3 F1 F3, with each
+       pixel's pins under its bank (26% over capacity, no overfull gcell
+       edge).
+     - runs/ record: slice floorplan; open: detailed routing leaves 46,580
+       violations
+   * - IM-3
+     - The placer drew part of the FILLS counter toward the APB pins, and
+       the legalizer put three cells of its carry chain into the south port
+       row, 136 um from the rest (-806 ps at the slow corner).
+     - medium
+     - Hard placement blockages over both port rows and the channel. The
+       port buffers stand at the spine's edge.
+     - runs/ record: top spine (placed timing met by 127 ps)
+   * - IM-4
+     - The top's 11,325 flops do not fit 28 chains of 400 (11,200).
+     - medium
+     - 30 top chains, 126 scan ports at the top.
+     - runs/ record: first synthesis; planned: chain-length check on the
+       stitched netlist

@@ -49,39 +49,54 @@ the same view.
 Outline, pins and layers
 ========================
 
-The outline is about 412 x 330 um. It is fixed at RTL freeze from the
-measured cell area, and the LEF gives the final size.
+The block is built around the slice's abstract: two slices and a 10.584 um
+channel across, and two slices, a 102.6 um spine and two 5.4 um port rows
+high. With the present slice abstract (196.992 x 131.76 um) the outline is
+404.568 x 376.92 um (0.1525 mm2). The slice's routing is not closed yet, and
+the outline follows the slice's final abstract, so the LEF gives the final
+size. The positions below are from the top's floorplan on the present
+abstract, measured from the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 26 12 40 22
 
    * - Pins
      - Edge
+     - Place
      - Layer
-   * - ``exp0_*``
-     - north, west half
+   * - ``exp0_*``, ``exp1_*``
+     - north
+     - bit by bit in pairs, folded out from the centre, x = 64 to 340 um
      - M7
-   * - ``exp1_*``
-     - north, east half
-     - M7
-   * - ``l2_req_*``, ``l2_rsp_*``, ``l2_link_up``
+   * - ``l2_req_*``
      - south
+     - west of the channel, x = 128 to 196 um
      - M7
-   * - ``clk``, ``rst_n``
-     - south, at the channel between the south slices
+   * - ``l2_rsp_*``, ``l2_link_up``
+     - south
+     - east of the channel, x = 209 to 275 um
+     - M7
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - south
+     - in the channel, x = 200 to 204 um
      - M7
    * - ``apb_*``, ``pclk``, ``presetn``
-     - south-east corner
-     - M7
-   * - ``scan_*``, ``test_mode``
      - south
+     - south-east corner, x = 392 to 403 um
      - M7
    * - ``dep_in_*``
-     - west, within the spine
+     - west
+     - middle of the spine, y = 164 to 213 um
      - M4 and M6
    * - ``dep_out_*``
-     - east, within the spine
+     - east
+     - middle of the spine, y = 164 to 213 um
+     - M4 and M6
+   * - ``scan_in``, ``scan_out``
+     - west and east
+     - ends of the spine's edges, each slice's chains on its own side and
+       the top's chains split between the two south ends
      - M4 and M6
 
 The block routes signals on M1 to M7, and M8 and M9 over the block carry its
@@ -92,8 +107,8 @@ Power
 =====
 
 The block has one supply net (VDD) and one ground (VSS), with pins on M9. At
-the typical corner it is estimated to draw about 280 mW, about 2.1 W/mm2 over
-the outline.
+the typical corner it is estimated to draw about 280 mW, about 1.8 W/mm2 over
+the present outline.
 
 The 2.5% static IR-drop budget is spent inside the block, 0.75% in a slice
 and 1.75% in the top from the M9 pins down. The block's IR check assumes a
@@ -131,9 +146,24 @@ Clocks and resets
 
 Either reset may be asserted alone and at any time, and no sequence between
 them is required. The Peel-FRC specification, section Reset of one domain,
-says what each does. After ``rst_n`` the block initialises its tile state and
-keeps its ports closed meanwhile, which the ports show. The depth-return bus
-passes through a core reset.
+says what each does. The depth-return bus passes through a core reset.
+
+At the ports a core reset acts as follows, where R1 is the first rising edge
+of ``clk`` at which ``rst_n`` is low and D1 the first at which it is high
+again. The Peel-FRC interface, section Reset at the ports, gives every port.
+
+- ``exp*_ready`` and ``l2_link_up`` can be high up to the cycle after R2 and
+  are low from the cycle after R3. A quad taken at R3 or earlier is lost with
+  the rest of the core state.
+- ``l2_req_valid`` and ``l2_rsp_credit`` can be high up to the cycle after R3
+  and are low from the cycle after R4. L2 ignores both, because
+  ``l2_link_up`` is already low.
+- The tile state is initialised at D4 to D259. ``exp*_ready`` and
+  ``l2_link_up`` rise in the cycle after D260, so the first quad can be taken
+  at D261, and the first response credit is pulsed in the cycle after D261.
+- The core-ready flag is low from the cycle after R4, and STATUS[0] follows
+  it within 3 ``pclk`` cycles. STATUS[0] rises within 3 ``pclk`` cycles
+  after ``l2_link_up``.
 
 The port budgets count from the mean clock arrival at the block's registers,
 as the Liberty model gives it.
@@ -171,13 +201,26 @@ Export senders
   and initialisation.
 
 L2
-  L2 must meet the obligations in the Peel-FRC interface, section L2 link.
-  It takes every request beat while ``l2_link_up`` is high, grants at most 31
-  request credits, sends one response beat per response credit and serves the
-  requests of one tile in order. While ``l2_link_up`` is low it ignores
-  request beats, discards partial packets, clears both credit counts, cancels
-  unanswered requests and drops unsent response beats, and it keeps complete
-  EVICT packets.
+  L2 must meet the obligations in the Peel-FRC interface, section L2 link:
+
+  - Take every request beat while ``l2_link_up`` is high, and collect
+    packets per slice, since beats of different slices interleave.
+  - Never let the block hold more than 31 request credits. The block works
+    with an L2 that keeps a fill's credit until the fill is answered.
+  - Send a response beat only with a response credit. The block grants one
+    at link up and one each time a slice takes a beat, so L2 holds at most
+    one, and a beat sent without a credit is lost.
+  - Serve the requests of one tile in order, so that a FILL after an EVICT
+    of the tile returns the evicted beats. Answer a FILL with 16 fragment
+    and 4 pointer beats, and a FILL_SPILL with the number of spill beats it
+    asks for.
+  - While ``l2_link_up`` is low, ignore request beats and
+    ``l2_rsp_credit``, send no response, discard partial packets, clear both
+    credit counts, cancel every accepted request that it has not fully
+    answered and drop every response beat not yet sent, and keep complete
+    EVICT packets. L2 must act on the link going down within the 256 cycles
+    of tile-state initialisation, because the block raises the link again
+    after them. It then grants its request credits afresh.
 
 Depth unit
   The bus has no back-pressure and a fixed latency of 3 ``clk`` cycles. The
@@ -188,8 +231,8 @@ Depth unit
 APB
   APB3 with 12-bit byte addresses. The master must allow wait states,
   because accesses to core-side registers take several ``pclk`` cycles. They
-  fail with PSLVERR while the core is in reset or initialising. The register map is in the
-  Peel-FRC interface, section APB registers.
+  fail with PSLVERR while the core is in reset or initialising. The register
+  map is in the Peel-FRC interface, section APB registers.
 
 
 Scan
@@ -206,9 +249,9 @@ Scan
    * - ``test_mode``
      - High for the whole scan test, low in functional use. It holds every
        clock gate open.
-   * - ``scan_in[123:0]``, ``scan_out[123:0]``
-     - One chain each. Bits 27:0 are the top's chains and bit
-       ``28 + 24*s + k`` is chain k of slice s.
+   * - ``scan_in[125:0]``, ``scan_out[125:0]``
+     - One chain each. Bits 29:0 are the top's chains and bit
+       ``30 + 24*s + k`` is chain k of slice s.
 
 There are two modes. In the functional mode ``core_clk`` and ``apb_clk`` run
 as above. In the shift mode one 10 ns ``scan_clk`` drives both ``clk`` and

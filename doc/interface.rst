@@ -211,13 +211,13 @@ Ports of peel_frc
        every clock gate open.
    * - ``scan_in``
      - in
-     - 124
+     - 126
      - scan_clk
-     - Chain inputs. Bits 27:0 are the top's chains, bit ``28 + 24*s + k``
+     - Chain inputs. Bits 29:0 are the top's chains, bit ``30 + 24*s + k``
        is chain k of slice s.
    * - ``scan_out``
      - out
-     - 124
+     - 126
      - scan_clk
      - Chain outputs, numbered as ``scan_in``. The chains are stitched in
        the layout, so RTL simulation holds ``scan_en`` and ``test_mode`` at 0
@@ -295,7 +295,9 @@ reset synchronizer) and the scan ports.
    * - ``rx_data``
      - in
      - 512
-     - Beat data, shared by the four slices.
+     - Beat data, from the response register's copy on the slice's side of
+       the die. Slices 0 and 2 share one copy, and slices 1 and 3 the
+       other.
    * - ``rx_cleared``
      - in
      - 1
@@ -522,15 +524,23 @@ Slice links
 
 - ``q_``: the top offers the oldest pool entry for the slice. Once
   ``q_valid`` is high, the quad stays on ``q_`` until the slice takes it.
-  ``q_ready`` is a register output.
+  ``q_valid`` and the grant that selects the entry are registers, chosen in
+  the cycle before, so every ``q_`` output is a 6:1 select of pool flops. A
+  quad taken from an export link at edge n is on ``q_`` in the cycle after
+  edge n if no older pool entry for the slice waits, so the slice can take it
+  at edge n + 1. ``q_ready`` is a register output.
 - ``tx_``: once ``tx_valid`` is high, the beat stays unchanged until the top
   takes it. ``tx_ready`` is a register output of the top and can be high in a
-  cycle without ``tx_valid``.
+  cycle without ``tx_valid``. A beat taken at edge n is held in the lookup
+  stage of the slice's side of the die and is on ``l2_req_*`` in the cycle
+  after edge n + 1, unless it is a FILL of a cleared tile.
 - ``rx_``: the response register holds its beat until the slice named in the
-  beat takes it. After a FILL the slice receives either one ``rx_cleared``
-  pulse or 20 beats. After a FILL_SPILL it receives the spill beats it asked
-  for. A pointer beat takes 4 write cycles and a spill beat 2, and
-  ``rx_ready`` stays low while they are written.
+  beat takes it. Its data has one copy for the west slices (0 and 2) and one
+  for the east slices (1 and 3), loaded together. After a FILL the slice
+  receives either one ``rx_cleared`` pulse or 20 beats. After a FILL_SPILL
+  it receives the spill beats it asked for. A pointer beat takes 4 write
+  cycles and a spill beat 2, and ``rx_ready`` stays low while they are
+  written.
 - A slice has at most one FILL or FILL_SPILL outstanding. It never makes
   ``rx_ready`` wait for ``tx_ready``.
 - ``cfg_flush`` is pulsed only while the pool is empty.

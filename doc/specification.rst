@@ -154,42 +154,100 @@ which binds every level and every inserted cell to it.
 Floorplan
 =========
 
+The floorplans below are the ones the layout scripts build. Their sizes are
+derived under Sizes and margins.
+
 ::
 
-   north edge: exp0_* over the west half, exp1_* over the east half (M7)
-   +------------------------ port row ------------------------------+
-   | u_slice0 (R0)               | ch | u_slice1 (MY)               |
-   | F0 F1 P0/P1 SPILL P2/P3 F2 F3 along the north edge              |
-   | engines and tile control, port registers along the spine       |
-   +----------------------------------------------------------------+
-   dep_in_* | spine: export pool, steering, L2 link, tile state,  | dep_out_*
-   (west)   | depth stages, APB, reset synchronizers, clock root  | (east)
-   +----------------------------------------------------------------+
-   | u_slice2 (MX)               | ch | u_slice3 (R180)             |
-   +------------------------ port row ------------------------------+
-   south edge: l2_* (M7), clk and rst_n at the channel, scan_*,
-   apb_*, pclk and presetn at the south-east corner
+   north edge (M7): exp0_* and exp1_* bit beside bit, in pairs folded
+   out from the die centre
+   +---------------------- port row, no cells ------------------------+
+   | u_slice0 (R0)                 | ch | u_slice1 (MY)               |
+   | F0 F2 P0/P2 SPILL P1/P3 F1 F3 |    | mirror image of u_slice0    |
+   | logic, pins by pixel along the spine edge                        |
+   +------------------------------------------------------------------+
+   dep_in_*  | spine: export pool, steering, L2 link, tile state,   | dep_out_*
+   scan_*    | depth stages, APB, reset synchronizers, clock root   | scan_*
+   (west)    |                                                      | (east)
+   +------------------------------------------------------------------+
+   | u_slice2 (MX)                 | ch | u_slice3 (R180)             |
+   +---------------------- port row, no cells ------------------------+
+   south edge (M7): l2_req_* west of the channel, l2_rsp_* and
+   l2_link_up east of it, clk, rst_n, scan_en and test_mode in the
+   channel, apb_*, pclk and presetn at the south-east corner
+
+Top
+---
 
 - Each slice faces the spine with its port edge. The four copies are one
-  abstract placed as R0 (NW), MY (NE), MX (SW) and R180 (SE).
-- The macros stand along the slice's far edge in seven columns: two fragment
-  banks, the pointer banks 0 and 1 stacked, the spill, the pointer banks 2 and
-  3 stacked, and two fragment banks. Stacking the pointer banks gives every
-  column an escape channel for its left-edge pins and leaves room for hold
-  buffers at the macro inputs.
-- The macros' clock pins join the register clock tree, so the skew between a
-  register and the macro it feeds stays small and hold repair at the 990 macro
-  inputs of a slice stays small too.
-- Slices route on M1 to M5 and have their power pins on M5. The port edge
-  carries the slice pins on M3 and M5.
-- The top routes on M1 to M7 and crosses the slices only on M6 and M7. The
-  export links run south over the north slices on M7, and the L2 link runs
-  north over the south slices on M7. M6 over all four slices is kept for the
-  top's east-west nets, which are timed unbuffered.
-- The depth pins use M4 and M6 on the spine's west and east edges. The depth
-  stages stand near the west edge, the centre and the east edge of the spine.
+  abstract placed as R0 (NW), MY (NE), MX (SW) and R180 (SE), with a
+  10.584 um channel between the east and west copies.
+- Each bit of ``exp0_`` enters beside the same bit of ``exp1_``, because both
+  feed one pool column. The pairs run outward from the die centre,
+  alternately west and east, in the order in which the matching ``q_`` pins
+  of the slices stand away from the channel. A pool column can then sit
+  between its export pair and the ``q_`` pins of a near and a far slice, which
+  are mirror images about the centre. The plan's pins, ``exp0_`` over the west
+  half and ``exp1_`` over the east half, mirrored the ``q_`` pins, so the
+  placer scattered the pool's bit columns over the whole spine (Peel-FRC design
+  review, IM-1).
+- The L2 request pins stand west of the channel, and the response pins and
+  ``l2_link_up`` east of it. The clock, the core reset, ``scan_en`` and
+  ``test_mode`` stand in the channel, as near to every slice as to the spine.
+- The depth pins sit at the middle of the spine's west and east edges,
+  alternately on M4 and M6. The depth stages stand near the west edge, the
+  centre and the east edge of the spine.
+- Each slice's scan ports stand on the spine edge of its own side, the north
+  slice's at the north end of that edge and the south slice's at the south
+  end. The top's own chains are split between the two south ends. With every
+  scan pin at the south-west corner, the east slices' chain ports missed the
+  core clock in the functional mode.
+- The port rows and the channel hold no cells. Hard placement blockages keep
+  them empty, because the legalizer had moved cells from over the south
+  slices into the south port row, far from the rest of their logic
+  (Peel-FRC design review, IM-3). The port buffers stand at the spine's
+  edge, and the wires over the slices are timed unbuffered.
+- The two tile-state banks stand at the west and east ends of the spine with
+  their pins facing inward, clear of the centre, where the east-west load is
+  highest.
+- The top routes on M1 to M7 and crosses the slices only on M6 and M7. M1 to
+  M4 over a slice belong to the slice except a 1 um band at its port edge,
+  and M5 over the slices carries the supply vias. The export links run south
+  over the north slices on M7, and the L2 link runs north over the south
+  slices on M7.
 - The top's power grid is on M8 and M9, with stacked vias down to the slices'
   M5 pins and to the spine's rails.
+
+Slice
+-----
+
+- The macros stand in one row flush with the slice's far edge, in seven
+  columns ordered by engine: F0 F2 P0/P2 SPILL P1/P3 F1 F3 (F for fragment
+  bank, P for pointer bank, with the pointer banks stacked two high). Engine
+  e serves pixels e and e + 2, so engine 0's banks fill the west half and
+  engine 1's the east half. With the plan's order, F0 F1 P0/P1 SPILL P2/P3 F2
+  F3, each engine's wiring spanned the slice (Peel-FRC design review, IM-2).
+- Every macro is placed R0, so all pins face west. Each column has a channel
+  on its pin side, sized by the column's pin count, for the escape routes and
+  the hold buffers at the macro inputs. A soft blockage over each channel
+  keeps the global placer out and leaves the channel to repair.
+- Every port is on the spine-facing edge, on M3 and M5. The ``q_data``,
+  ``q_mask``, ``tx_data`` and ``rx_data`` buses are cut by pixel, and each
+  pixel's bits stand under its own fragment bank. From west to east the
+  groups are pixel 0, pixel 2, the controls and test ports, pixel 1 and
+  pixel 3, each over a share of the edge in proportion to its pin count.
+- The macros' clock pins join the register clock tree, so the skew between a
+  register and the macro it feeds stays small, and so does the hold repair
+  at the 990 macro inputs.
+- Slices route on M1 to M5 and have their power pins on M5.
+
+The slice's routing is not closed yet. With this floorplan the detailed
+router stops with 46,580 violations, mostly end-of-line spacing and shorts on
+M2 to M4 (runs/ record: slice floorplan). The fragment banks are 84 um tall
+in a core 127.44 um tall, so M2 to M4 are blocked over two thirds of the
+height and all horizontal wiring of the logic shares the 43 um strip below
+the macro row. A later run decides the slice's final aspect ratio, and the
+top's die follows the slice's abstract.
 
 
 Clocking and reset
@@ -242,25 +300,56 @@ gives the cycle-exact behaviour at each port.
 Sizes and margins
 =================
 
-All cell counts and cell areas here are estimates. They are restated from the
-first synthesis, and the outline is fixed at RTL freeze from the measured cell
-area.
+The cell and flop counts here come from the first synthesis, 2026-12-20
+(runs/ record: first synthesis). It read the top RTL of commit c16a9a1, with
+the slice RTL of commit 7a75560, at the slow corner of the approved view.
+Its figures are synthesis estimates with ideal clocks and no wires. The
+outline is fixed at RTL freeze from the measured cell area.
 
-Slice
------
+Slice and engine count
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 20 30
+
+   * - ``ENGINES``
+     - Cells
+     - Flops
+     - Quad slot
+     - Block throughput
+   * - 2 (kept)
+     - 32,155
+     - 6,757
+     - 2 cycles
+     - 2 quads per cycle
+   * - 1 (trial)
+     - 26,597
+     - 5,512
+     - 4 cycles
+     - 1 quad per cycle
+
+``ENGINES`` = 1 comes nearest the planned 26,000 cells of a slice. It takes a
+quad every 4 cycles, though, so the block would take 1 quad per cycle against
+the required 2, and the sustained workload could not reach its bound of 1,980
+quads per 1,000 cycles. We keep ``ENGINES`` = 2 and restate the slice at about
+32,000 cells. The second engine costs about 5,600 cells and 1,245 flops.
 
 The slice's macro area is 4 x 1,404.5 + 4 x 351.1 + 1,556.1 = 8,578 um2. At
-26,000 cells and about 0.13 um2 per cell, the cells take about 3,400 um2. At
-the 52% starting utilization (cells and macros over the core) the core needs
-(8,578 + 3,400) / 0.52 = 23,000 um2, so we take a slice of 200 x 115 um.
+synthesis its cells take 4,086 um2 (about 0.127 um2 per cell). At the 52%
+starting utilization (cells and macros over the core) the core needs
+(8,578 + 4,086) / 0.52 = 24,354 um2.
 
-The seven macro columns are 116.9 um wide. With an escape channel of about
-6 um beside each column's pins, the macro row takes about 160 um of the 200 um
-and 84 um of the 115 um height. About 31 um along the port edge and the
-remaining 40 um beside the macros take the logic, whose local density then
-stays well under the core average.
+The core's width is the macro row and its channels. The seven macro columns
+are 116.9 um wide, and the channels take 75.8 um (10.79, 10.79, 8.88, 14.91,
+8.88, 10.79 and 10.79 um from west to east), which gives 192.67 um. A height
+of 127.44 um then gives 24,554 um2, or 51.6% at the start (runs/ record:
+slice floorplan). With a 2.16 um margin the slice's outline is
+196.99 x 131.76 um. The macro row takes 84 um of the height and leaves a
+43 um strip along the port edge for the logic. This aspect is not final,
+because the slice does not route yet (see Floorplan).
 
-The slice has 2,216 pins, all on its 200 um port edge:
+The slice has 2,216 pins, all on its port edge:
 
 .. list-table::
    :header-rows: 1
@@ -283,28 +372,49 @@ The slice has 2,216 pins, all on its 200 um port edge:
    * - ``clk``, ``rst_n``
      - 2
 
-The edge offers 5,555 tracks on M3 (36 nm pitch) and 4,166 on M5 (48 nm), so
-the pins take 23% of the tracks.
+The 196.99 um edge offers 5,472 tracks on M3 (36 nm pitch) and 4,104 on M5
+(48 nm), so the pins take 23% of the tracks.
 
 Top and die
 -----------
 
-The top's own flops are about 10,000 (estimate): the export pool
-(6 x 1,073), the depth stages (3 x 513), the tile-state lookup stage and the
-L2 request register (2 x 530), the L2 response register (515) and about 500 of
-control, registers and counters. The four 6:1 quad selects add about 13,000
-cells. The top is therefore estimated at about 24,000 cells, over the 14,000
-first planned, and the whole block at about 128,000 cells and 38 macros
-(35,718 um2 of macros). Nothing is cut to meet an estimate.
+The first synthesis gives the top's own logic 35,542 cells and 11,325 flops,
+against the 14,000 cells first planned and the 24,000 we estimated before
+synthesis. The export pool holds 6 x 1,073 flops and the depth stages
+3 x 513. The L2 link's beat registers, control, the APB registers and the
+counters make up the other 3,348, of which the per-side request registers
+and the response register's second data copy (see Top) add 1,040. The four
+6:1 quad selects take about 17,000 cells. The whole block is then
+4 x 32,155 + 35,542 = 164,162 cells at synthesis, with 38 macros
+(35,718 um2), against the 118,000 placed cells first estimated. Nothing is
+cut to meet an estimate.
 
-The die is 2 x 200 + 12 = 412 um wide. Its height is two slices, the spine and
-two port rows of about 5 um: 230 um + spine + 10 um.
+The die is built around the slice's outline: two slices and the 10.584 um
+channel across, and two slices, the spine and two 5.4 um port rows high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Dimension
+     - Value
+   * - Width
+     - 2 x 196.992 + 10.584 = 404.568 um
+   * - Height
+     - 2 x 131.76 + 102.6 + 2 x 5.4 = 376.92 um
+   * - Area
+     - 0.1525 mm2
+
+These figures rest on the present slice abstract. The die follows the slice's
+final abstract, and the LEF gives the final size.
+
+Spine height
+------------
 
 The spine's height is set by the nets that cross a vertical cut at the die
-centre. We place each link's pool entries under that link's half of the
-spine, and each slice's select takes the far link's three entries through a
-3:1 select beside them. The L2 arbiter, lookup stage and registers stand at
-the centre of the spine.
+centre. We first counted about 6,400 such nets and needed about 82 um of
+spine. The top as built crosses about 4,220 (runs/ record: top spine, run
+p6):
 
 .. list-table::
    :header-rows: 1
@@ -312,46 +422,85 @@ the centre of the spine.
 
    * - Nets across the centre
      - Count
-   * - Quad words for the two far slices, both directions (4 x 1,073)
-     - 4,292
+   * - Export pins to the pool
+     - 46
+   * - Pool to the far slices' ``q_``
+     - 2,230
+   * - Slices' ``tx_`` to the request path
+     - 268
+   * - Response register to ``rx_``
+     - 515
+   * - L2 link ports to the spine
+     - 424
    * - Depth-return bus
-     - 513
-   * - ``tx_`` of the two slices on the far side of the L2 registers
-       (2 x 530)
-     - 1,060
-   * - ``rx_`` data and control to the far side
-     - 514
+     - 512
+   * - Slice control
+     - 38
+   * - Other
+     - 190
    * - Total
-     - about 6,400
+     - 4,223
 
-M6 over the two slice rows (230 um) offers 3,594 tracks, of which we count four
-fifths as usable beside the top's power vias (2,875). The spine offers 64.2
-tracks per um of height on M2, M4 and M6 together, of which we count two
-thirds as usable (42.8 per um), as the local logic takes the rest. The cut
-then needs (6,400 - 2,875) / 42.8 = 82 um of spine. We start the spine at
-90 um and size it from the top's global-route overflow. The die is then about
-412 x 330 um (0.136 mm2).
+The paired export pins keep each pool column's inputs on one side, and took
+the export nets across the centre from 1,113 to under 50. The per-side
+request select took the ``tx_`` nets from 1,066 to 268. The response register
+copies did not reduce the count. The response pins stand east of the channel,
+so the nets to the west copy cross the centre instead (137 to 424 L2 nets),
+and 515 ``rx_`` nets still cross in this placement.
+
+We sized the spine from the top's global-route overflow, the router's final
+congestion report against capacity less 25% on M2 to M7 (runs/ record: top
+spine):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 20 20
+   :widths: 14 38 16 16 16
 
-   * - Die edge
-     - Pins
-     - Tracks
-     - Used
-   * - North, each half (M7)
-     - 1,075
-     - 3,218
-     - 33%
-   * - South (M7)
-     - 1,384 (L2 1,049, scan 250, APB, clocks and resets 85)
-     - 6,437
-     - 22%
-   * - West and east, spine span (M4 and M6)
-     - 513 each
-     - 3,281
-     - 16%
+   * - Spine (um)
+     - Run
+     - Overflow
+     - Placed WNS (ps)
+     - Centre nets
+   * - 70.2
+     - A, plan's pins (first routes)
+     - 916,241
+     - -260
+     - 5,902
+   * - 70.2
+     - r1, export bits paired
+     - 430,336
+     - -305
+     - 4,839
+   * - 91.8
+     - p9, per-side L2 registers
+     - 14,024
+     - +79.2
+     - --
+   * - 102.6
+     - p6, adopted
+     - 3,192
+     - +127.0
+     - 4,223
+   * - 108.0
+     - p7
+     - 2,490
+     - +111.2
+     - 4,221
+
+We take 102.6 um (380 rows). There the router reports the design routable,
+with the tightest area at 109% and no track past 115%, and timing at global
+route at the slow corner meets with 53 ps. Going to 108 um removes little
+more, because what remains lies at the pool's centre, where the pool's
+fan-out meets the L2 buses, not in the east-west capacity. Forcing the long
+east-west nets onto M6 over the slices did not help either. The jogs onto
+the slices need M7 there, which the export and L2 links already use, and M6
+over the slices stayed at 5% use.
+
+These runs used a stand-in abstract with the slice's outline and its ``q_``
+pins at the channel end of the port edge, and a top netlist with 28 scan
+chains. The slice as now floorplanned spreads its pins by pixel along the
+whole edge, and a stand-in with ``q_`` spread that way doubled the overflow
+(run p4). The spine is therefore sized again on the slice's final abstract.
 
 Timing budgets
 --------------
@@ -382,13 +531,14 @@ uncertainty. The wire figures use the router's layer values (M7 about
    * - ``apb_*`` (5 ns)
      - 4,965 ps
      - At the 10 ns APB period.
-   * - Pool entry to slice P0
+   * - Pool grant registers to slice P0
      - 1,075 ps
-     - Age arbiter, 6:1 select and up to about 220 um to the far slices.
-   * - Slice ``tx_`` register to the lookup stage, response register to slice
-       ``rx_``
+     - A 6:1 AND-OR select of flops and up to about 220 um to the far
+       slices. The age arbiter works a cycle ahead (see Top).
+   * - Slice ``tx_`` register to its side's lookup-stage register, response
+       register copy to the slices' ``rx_`` on its side
      - 1,075 ps
-     - Up to about 220 um.
+     - Wire within one side of the die.
 
 Every macro input needs about 50 ps of hold (55 ps with the derate) at the
 fast corner, with the 8 ps hold uncertainty.
@@ -399,37 +549,38 @@ Power and IR drop
 At the typical corner a slice draws about 28 mW in its macros (4 mW for each
 fragment bank and the spill, 2 mW for each pointer bank) and an estimated
 30 mW in its logic. The top draws about 50 mW including 4 mW of tile-state
-macros. The block draws about 280 mW, or about 2.1 W/mm2 over the die.
+macros. The block draws about 280 mW, or about 1.8 W/mm2 over the die.
 
 The 2.5% static drop is shared out between the levels, because their drops
 add. A slice gets 0.75% from its M5 pins (about 5 mV at the typical 0.7 V),
 and the top gets 1.75% from the bumps to the slice pins and the spine's rails
-(about 12 mV). At about 3 A/mm2 a VDD bump every 45 um in each direction
-carries about 6 mA, so the top's grid must keep the path from each bump to the
-farthest slice pin under about 2 ohm. We therefore plan for a bump pitch of
-45 um or less, and the top's IR check places its supply sources on M9 at that
-pitch.
+(about 12 mV). At about 2.6 A/mm2 a VDD bump every 45 um in each direction
+carries about 5.3 mA, so the top's grid must keep the path from each bump to
+the farthest slice pin under about 2.2 ohm. We therefore plan for a bump
+pitch of 45 um or less, and the top's IR check places its supply sources on
+M9 at that pitch.
 
 Scan
 ----
 
 Chains hold at most 400 flops and one clock tree each. A slice has 24 chains
-(room for 9,600 flops) and the top 28 (room for 11,200 flops against the
-estimated 10,000). At least one of the top's chains carries only the
-``apb_clk`` flops. Each chain has its own scan-in and scan-out port at the top,
-124 of each. The chains are stitched by location after the first global
-placement, and the chain-length check on the stitched netlist confirms the
-limit.
+(room for 9,600 flops against its 6,757). The top's 11,325 flops do not fit
+the 28 chains first planned (11,200), so the top has 30 (room for 12,000).
+At least one of the top's chains carries only the ``apb_clk`` flops. Each
+chain has its own scan-in and scan-out port at the top, 126 of each. The
+chains are stitched by location after the first global placement, and the
+chain-length check on the stitched netlist confirms the limit.
 
 
 Slice pipeline
 ==============
 
-Each compare engine owns two pixel positions of the quad and processes one
-pixel per cycle. With ``ENGINES`` = 2 a slice takes a quad every second cycle,
-and with ``ENGINES`` = 1 every fourth cycle. Each fragment and pointer bank
-then sees one read and at most one write in every quad slot, with reads on one
-phase and writes on the other.
+Engine e of a slice owns pixels e and e + 2 of the quad with ``ENGINES`` = 2,
+and processes one pixel per cycle. A slice then takes a quad every second
+cycle, and with ``ENGINES`` = 1, where one engine takes all four pixels,
+every fourth cycle. Each fragment and pointer bank sees one read and at most
+one write in every quad slot, with the read and the write in different
+phases of the slot.
 
 .. list-table::
    :header-rows: 1
@@ -440,25 +591,28 @@ phase and writes on the other.
    * - P0 accept
      - Quad register, tag lookup in the 16-entry tile table, the 28
        sample-against-sample compares of each pixel, the miss rule and the
-       spill reserve. On a miss or a short reserve only P0 holds, while the
-       quads ahead of it drain.
+       spill reserve. A quad leaves P0 only in the last phase of a quad slot.
+       On a miss or a short reserve only P0 holds, while the quads ahead of it
+       drain.
    * - P1 read
-     - Fragment and pointer bank read, row ``{tile slot, quad}``.
+     - The quad stays in the P1 register for the whole slot, and each phase
+       reads the fragment and pointer banks of that pass's pixels at row
+       ``{tile slot, quad}``. The forwarding select for P2 is decided here.
    * - P2 compare
-     - The 32 sample-against-fragment compares of each pixel, on the newest
-       row: the bank data, or the update that the P3 register forwards.
+     - The 32 sample-against-fragment compares of the pixel, on the newest
+       row: the bank data, or the update held in the P4 register.
    * - P3 allocate
      - Reuse a match, otherwise allocate a free slot, free unreferenced slots,
        expand on overflow. The new fragment row and pointer word are
-       registered.
+       registered into the P4 register. A partly covered pixel that is
+       already expanded has its spill row read here.
    * - P4 write
-     - Bank write on the write phase. A pixel that expands writes a new spill
-       row, and a covered pixel that was already expanded reads and rewrites
-       its spill row.
+     - Spill work, if any, then the bank write. A pixel that was already
+       expanded leaves its fragment row unwritten.
 
 With ``ENGINES`` = 2 a quad slot is two cycles (phases 0 and 1). Engine e
 handles pixel e in the first pass and pixel e + 2 in the second, one cycle
-later. A quad leaves P0 only in phase 1, so its first pass reads the banks in
+later. A quad leaves P0 in phase 1, so its first pass reads the banks in
 phase 0.
 
 .. list-table::
@@ -497,16 +651,39 @@ phase 0.
 Banks 0 and 1 are read in phase 0 and written in phase 1, and banks 2 and 3
 the other way round, so no bank sees a read and a write in one cycle. The
 next quad on the same pixels reads bank 0 at t + 2, before this quad writes
-it, and compares at t + 3. The update registered at the end of P3 is therefore
-forwarded into P2's compare select whenever it is for the pixel and row that
-P2 compares. A quad's update reaches the next quad 3 cycles after its bank
-read, inside the 4-cycle limit. The loop that must close in one cycle runs
-from that register through P2's compare select into P3's allocation.
+it, and compares at t + 3, while this quad's update is in the P4 register.
+P2 therefore takes the P4 register instead of the bank data whenever it holds
+the pixel and row that P2 compares. The select is decided in P1 from the P3
+register's pixel and row and registered with P2, in one copy for each slot
+and one for the pointer word, so the compares start from flops. The quad two
+ahead has written before the read. A quad's update reaches the next quad
+3 cycles after its bank read, inside the 4-cycle limit.
 
-Expanded pixels share the one spill port, and spill work freezes every stage
-while it runs. A pixel that expands takes one cycle to write its new spill
-row. A covered pixel that was already expanded takes two, a read and a write
-of its spill row.
+Two paths must each close in one cycle. One runs from the P4 register
+through P2's select and compares into the P3 register, the other from the P3
+register through the allocation back into the P4 register. In the first
+synthesis these two stages are the deepest of the slice, at about 850 to
+900 ps each (synthesis estimate).
+
+With ``ENGINES`` = 1 the engine takes pixel p in phase p of a 4-cycle slot,
+and bank p is written 3 cycles after its read, before the next quad reads
+it. No forwarding then takes effect.
+
+Spill work
+----------
+
+Expanded pixels share the one spill port. Spill work runs while the pixel is
+in P4, before its bank write, and freezes every stage while it runs.
+
+- A pixel that expands takes one cycle to write its new spill row.
+- A covered pixel that was already expanded rewrites its spill row. When
+  every sample is covered the row is written at once, in one cycle.
+  Otherwise the row must be read first. The spill is idle while the
+  pipeline runs, so the row is read while the pixel is in P3, and the write
+  then takes one cycle.
+- Only one such read fits in a cycle. When both engines hold partly covered
+  expanded pixels in P3, the second pixel's row is read in P4, and it takes
+  two cycles, a read and a write.
 
 
 Tile residency
@@ -554,7 +731,8 @@ from L2 in two requests.
    evicts other spill-owning tiles, least recently used first, until K rows
    are free. It then sends a FILL_SPILL request for ceil(K/2) spill beats,
    writes each expanded pixel into a newly assigned spill row and records that
-   row in the pixel's pointer word. A spill beat takes 2 write cycles.
+   row in the pixel's pointer word. A spill beat takes 2 write cycles. The
+   evictions made for this room are not counted as spill stalls.
 
 The second request exists because the 4-bit tile state cannot tell in advance
 how many spill rows a tile brings. A slice never makes fill acceptance wait on
@@ -590,9 +768,10 @@ An expanded pixel owns one of the slice's 64 spill rows. A pixel that expands
 at P3 must find a free row, and a fill of a tile with expanded pixels needs K
 rows. The slice keeps this true with a reserve at P0.
 
-- A quad may leave P0 only when the spill has at least 4 free rows for every
-  quad in P1 to P4 and for itself. A pixel takes its new row in the spill
-  work after P3, so a quad in P4 still counts.
+- A quad may leave P0 only when the spill has at least 4 free rows for
+  itself and for every quad with a pixel in P1 to P3. A quad whose last
+  pixels are in P4 no longer counts, because spill work freezes the pipeline,
+  so that quad has taken its rows before the next quad can move.
 - When the reserve is short, P0 holds until P1 to P4 are empty.
 - Then, while fewer than 4 rows are free and some tile other than the quad's
   own owns spill rows, the slice evicts that tile (the least recently used
@@ -627,23 +806,48 @@ nearly full.
 Top
 ===
 
+Export pool
+-----------
+
+Each link writes its next free entry from the port whenever its ready is
+high, and the late ``exp*_valid`` reaches only the entry's valid flop. The
+grant of each slice is registered. The oldest-first choice for a cycle is
+made in the cycle before from the entries' age and valid bits, in eight
+copies per slice and entry, one for each group of bits. Every ``q_`` bit is
+then a plain 6:1 AND-OR of flops. A quad taken at an edge is offered to its
+slice in the next cycle if no older entry for that slice waits, so the
+latency and the two quads per cycle of the unregistered arbiter are kept.
+The pool alone reaches the slice pins about 290 ps after the clock, against
+580 ps with the arbiter in the path (synthesis estimate of the pool, commit
+b81d0bf).
+
 L2 link and tile state
 ----------------------
 
 The slices' request beats are taken round-robin among the slices, one beat per
 cycle and only with a request credit. Beats of different slices may
-interleave, and the beats of one slice stay in order. A beat passes a
-tile-state lookup stage and then the request register, which drives the L2
-request port. A FILL whose tile is cleared is not sent to L2. Its credit is
-kept and the slice is told. The first beat of an EVICT writes the tile's state
-as stored. The write takes the state bank in the cycle after the lookup, and
-the link offers no beat in that cycle, so a later fill lookup of the tile
-always sees the update.
+interleave, and the beats of one slice stay in order. The offer to a slice
+(``tx_ready``) is registered. Each side of the die keeps its own
+lookup-stage register beside its two slices (0 and 2 west, 1 and 3 east),
+which takes the offered slice's beat. The tile-state lookup runs in that
+stage, and the request register, which drives the L2 request port, picks
+the beat from the side that holds it. Only one beat bus therefore crosses
+the centre line instead of the ``tx_`` buses of two slices. A beat taken
+from a slice at edge n is on ``l2_req_*`` in the cycle after edge n + 1, as
+with a single lookup stage.
 
-Responses pass one response register in the spine and go to the slice named
-in the beat. The block grants one response credit when the link comes up and
-one more each time a slice takes the beat from the register, so one response
-beat is in flight at a time.
+A FILL whose tile is cleared is not sent to L2. Its credit is kept and the
+slice is told. The first beat of an EVICT writes the tile's state as stored.
+The write takes the state bank in the cycle after the lookup, and the link
+offers no beat in that cycle, so a later fill lookup of the tile always sees
+the update.
+
+Responses pass the response register and go to the slice named in the beat.
+The register's data has a west and an east copy, which load together, and
+each copy drives ``rx_data`` of the two slices on its side. Valid, slice and
+credit logic are shared. The block grants one response credit when the link
+comes up and one more each time a slice takes the beat from the register, so
+one response beat is in flight at a time, as before the split.
 
 The ``l2_link_up`` output is low while the core is in reset or initialising
 the tile state. While it is low, L2 discards partial request packets, sends no
@@ -698,7 +902,9 @@ Throughput
 - With tiles resident and quads spread evenly over the slices, each slice
   takes a quad every second cycle and the block takes two quads per cycle.
   The sustained workload measures it and must reach 1,980 quads per 1,000
-  cycles. With ``ENGINES`` = 1 the block takes one quad per cycle.
+  cycles. The testbench run ``test=workload`` measures 2,000 on both of its
+  patterns (commit e4a233d). With ``ENGINES`` = 1 the block would take one
+  quad per cycle (see Slice and engine count).
 - Quads that all go to one slice are taken at half a quad per cycle.
 - A quad with expanded pixels holds its slice for the extra spill accesses.
   When the spill is nearly full, the reserve drains the pipeline before each
@@ -724,22 +930,25 @@ The tile protocol and the slice pipeline are model-checked in Murphi by
 a state does not expect is an error in both models.
 
 Tile protocol model
-  One slice with 2 tile slots and 1 spill row, 3 tiles, 2 colors, 2 request
-  credits and one core reset per trace, with the ``tx_`` register, the request
-  and response registers, the tile state and L2 with its partial packet and
-  the request it is answering. It checks that a tile is resident in at most
-  one slot, that resident data is the newest, that L2 or the cleared state
-  holds the newest data of a tile that is away, that spill rows are never
-  overbooked, and that no state deadlocks. A switch turns off L2's
-  cancellation of unanswered requests while the link is down, to show the
-  failure of the second review's case R2-2. It leaves out the pipeline (a quad
-  is one rule), pixels (a tile is one color and at most one expanded pixel),
-  the beat counts (one fragment, one pointer and one spill beat per packet)
-  and the other slices.
+  One slice with its tile slots and spill rows, the request and response
+  registers, the credits, the tile state and an L2 that stores EVICT packets
+  and answers fills, with a core reset allowed in any state. It checks that
+  a tile is resident in at most one slot, that resident data is the newest,
+  that L2 or the cleared state holds the newest data of a tile that is away,
+  that credits and spill rows are never overbooked, and that no state
+  deadlocks.
 
 Slice pipeline model
-  Not written yet. It is to model the pipeline of one slice cycle by cycle,
-  with its tag table, LRU order, spill rows and only the stalls and forwarding
-  stated above, for the miss rule and the spill reserve.
+  One slice stepped cycle by cycle, with the P0 quad register and tag lookup,
+  P1 to P4, the tag table, the banks, the spill rows and the forwarding into
+  P2, and only the stalls stated above. It checks that P4 writes the
+  value of the quads applied in arrival order, only into a resident tile,
+  that P3 always finds a free spill row, and that no quad waits in P0 beyond
+  a bound.
 
-No result of the tile protocol model is recorded yet.
+Both models pass. Each rule that the models exist to check was switched off
+in a variant, and each variant stops on its own error. These rules are L2's
+cancellation of unanswered requests on link-down (the second review's case
+R2-2), the drain before a miss, the spill reserve and the forwarding. The document Protocol models gives
+the sizes, the results of the ``make model`` run (section Results), the
+counterexamples and what the models leave out.
