@@ -1,0 +1,26 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+and 35 ps setup uncertainty, hold at the fast corner with 8 ps. Overflow is global routing's final
+report; DRC is the detailed router's violation count. Records give the paths, causes and fixes.
+
+==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
+Run                 Level       Commit                   Stage        WNS (ps)  TNS (ns)  Hold (ps)  Overflow     DRC      Area (um2)    Record
+==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
+synth-1             frc_slice   c16a9a1                  synthesis    met       --        --         --           --       12,483        first_synthesis
+synth-1             peel_frc    c16a9a1                  synthesis    -8        --        --         --           --       --            first_synthesis
+slice-place-plan    frc_slice   7a75560 (plan's order)   placement    --        --        --         37% of die   --       --            slice_floorplan
+slice-place         frc_slice   6d6b513                  placement    +56.1     0         --         26% of die   --       13,837        slice_floorplan
+slice-cts           frc_slice   7a75560                  clock tree   +18.1     0         +7.2       --           --       14,238        slice_floorplan
+slice-route-1       frc_slice   7a75560                  detailed     -144      -1.68     --         28% of die   46,580   --            slice_floorplan
+top-place-A         peel_frc    17:01 netlist            placement    -260      -91.7     --         916,241      --       --            top_spine
+top-place-r3        peel_frc    17:01 netlist            placement    -806      -5.66     --         67,017       --       --            top_spine
+top-place-p6        peel_frc    c16a9a1                  placement    +127.0    0         --         3,192        --       --            top_spine
+bench-1             peel_frc    245592e                  testbench    --        --        --         --           --       --            bench_first_runs
+bench-2             peel_frc    e4a233d                  testbench    --        --        --         --           --       --            bench_first_runs
+==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
+
+Area is the design area that the stage reports (cells and macros). The top runs use a stand-in slice
+abstract of 196.992 x 131.76 um, since the slice is not routed yet; their overflow is in track-gcell
+edges, the slice's as the share of the die over capacity.

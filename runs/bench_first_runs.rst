@@ -1,0 +1,43 @@
+First testbench runs
+====================
+
+Runs: ``signoff run signoff/peel_frc.toml --only lock,design,bench`` on commits 245592e and f3c7c4f.
+
+On 245592e every run failed. The workload measured 1,383 quads per 1,000 cycles on the crossed
+pattern, quads were lost behind a miss (directed, tile 45 quad 0 taken at cycle 323 and never
+written), EVICT packets missed whole quads, and colors differed by one bit from the expected ones.
+The four-state simulator ran the same testbench and RTL with none of these faults.
+
+The cause was the testbench's export driver as the sign-off simulator compiles it: the copies of the
+link state to ``exp*_valid`` and the quad ports were moved ahead of the ``step()`` call that updates
+that state, so every quad reached the port a cycle after the testbench had counted it as taken. The
+generated code shows the move; a 30-line case reproduces it and passes once ``step()`` returns its
+values through output arguments. The RTL was not changed.
+
+The reset checks also disagreed with the design: ready ports and ``l2_link_up`` are flops cleared by
+the synchronized reset, so they fall from the cycle after R3, not R2, and the link comes up after
+D260. The AND gate that the first interface assumed was the worst path (-52 ps). The interface now
+states the design's timing edge by edge.
+
+On f3c7c4f the workload measured 2,000 quads per 1,000 cycles on both patterns, and each run failed
+only on the old reset statements.
+
+On e4a233d, with the reset checks following the interface and the APB case waiting for an empty pool
+before it disables a slice, all eight runs pass at the top level in 13.5 s of run time:
+
+=====================  ======  ==========================================
+Run                    Result  Figure
+=====================  ======  ==========================================
+test=workload          PASS    2,000 quads per 1,000 cycles, both patterns
+test=random seed=1     PASS    1,600 quads, 83 tiles checked in L2
+test=random seed=2     PASS
+test=l2stress          PASS
+test=directed          PASS
+test=core_reset        PASS
+test=apb               PASS
+test=flush             PASS
+=====================  ======  ==========================================
+
+The mutant check's first run, with no mutant switched on, fails on seven of the eight runs on the
+design as the mutant flow elaborates it; that is listed as open. Two new checks (link up with both
+export ports ready, and the wait for an empty pool) have not yet been seen to fail on a bad input.
