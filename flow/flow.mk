@@ -1,9 +1,24 @@
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs, rewritten only when some input's content changes, so a
+# file that is touched or rebuilt unchanged redoes nothing downstream.
+.PHONY: FORCE
+FORCE:
+
+# $(call content_stamp,STAMP,INPUTS)
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
 # APPROVED VIEW
 VIEW_DIR ?= build/view
 
 view: $(VIEW_DIR)/removed.txt
 
-$(VIEW_DIR)/removed.txt: scripts/setup_view.tcl
+$(eval $(call content_stamp,build/stamps/view.sha,scripts/setup_view.tcl))
+$(VIEW_DIR)/removed.txt: build/stamps/view.sha
 	tclsh scripts/setup_view.tcl $(VIEW_DIR)
 
 # RTL
@@ -31,11 +46,15 @@ TOP_NETLIST := $(TOP_BUILD)/synth$(SYNTH_TAG)/synth.v
 synth-frc_slice: $(SLICE_NETLIST)
 synth-peel_frc: $(TOP_NETLIST)
 
-$(SLICE_NETLIST): $(RTL_SOURCES) constraints/frc_slice.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/synth$(SYNTH_TAG).sha,\
+  $(RTL_SOURCES) constraints/frc_slice.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt))
+$(SLICE_NETLIST): $(SLICE_BUILD)/stamps/synth$(SYNTH_TAG).sha
 	$(call synthesize,frc_slice,$(@D),constraints/frc_slice.sdc,$(RTL_SOURCES),none)
 
 # The slice is a hardened block at the top, so the top is built with it as a black box.
-$(TOP_NETLIST): $(RTL_SOURCES) constraints/peel_frc.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/synth$(SYNTH_TAG).sha,\
+  $(RTL_SOURCES) constraints/peel_frc.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt))
+$(TOP_NETLIST): $(TOP_BUILD)/stamps/synth$(SYNTH_TAG).sha
 	$(call synthesize,peel_frc,$(@D),constraints/peel_frc.sdc,$(RTL_SOURCES),frc_slice)
 
 # SLICE LAYOUT
@@ -55,22 +74,28 @@ cts-frc_slice: $(SLICE_BUILD)/6_cts.odb
 route-frc_slice: $(SLICE_BUILD)/7_route.odb
 views-frc_slice: $(foreach corner,SS TT FF,$(SLICE_BUILD)/views/frc_slice_$(corner).lib)
 
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/synth/synth.v flow/frc_slice/floorplan.tcl $(SLICE_COMMON)
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/2_floorplan.sha,$(SLICE_BUILD)/synth/synth.v flow/frc_slice/floorplan.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/stamps/2_floorplan.sha
 	$(call layout,flow/frc_slice/floorplan.tcl,$(SLICE_BUILD)/logs/2_floorplan.log)
 
-$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb flow/frc_slice/pdn.tcl $(SLICE_COMMON)
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/3_pdn.sha,$(SLICE_BUILD)/2_floorplan.odb flow/frc_slice/pdn.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/stamps/3_pdn.sha
 	$(call layout,flow/frc_slice/pdn.tcl,$(SLICE_BUILD)/logs/3_pdn.log)
 
-$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_pdn.odb flow/frc_slice/scan.tcl $(SLICE_COMMON)
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/4_scan.sha,$(SLICE_BUILD)/3_pdn.odb flow/frc_slice/scan.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/stamps/4_scan.sha
 	$(call layout,flow/frc_slice/scan.tcl,$(SLICE_BUILD)/logs/4_scan.log)
 
-$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/4_scan.odb flow/frc_slice/place.tcl $(SLICE_COMMON)
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/5_place.sha,$(SLICE_BUILD)/4_scan.odb flow/frc_slice/place.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/5_place.odb: $(SLICE_BUILD)/stamps/5_place.sha
 	$(call layout,flow/frc_slice/place.tcl,$(SLICE_BUILD)/logs/5_place.log)
 
-$(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/5_place.odb flow/frc_slice/cts.tcl $(SLICE_COMMON)
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/6_cts.sha,$(SLICE_BUILD)/5_place.odb flow/frc_slice/cts.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/stamps/6_cts.sha
 	$(call layout,flow/frc_slice/cts.tcl,$(SLICE_BUILD)/logs/6_cts.log)
 
-$(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/6_cts.odb flow/frc_slice/route.tcl $(SLICE_COMMON)
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/7_route.sha,$(SLICE_BUILD)/6_cts.odb flow/frc_slice/route.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/stamps/7_route.sha
 	$(call layout,flow/frc_slice/route.tcl,$(SLICE_BUILD)/logs/7_route.log)
 
 # Abstract and one Liberty view per corner, each corner in a session of its own.

@@ -13,17 +13,21 @@ place-peel_frc: $(TOP_LAYOUT)/5_place.odb
 groute-peel_frc: $(TOP_LAYOUT)/5_groute.odb
 picture-peel_frc: $(TOP_LAYOUT)/peel_frc.png
 
-$(TOP_LAYOUT)/2_floorplan.odb: $(TOP_NETLIST) flow/peel_frc/floorplan.tcl $(TOP_COMMON)
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/2_floorplan.sha,$(TOP_NETLIST) flow/peel_frc/floorplan.tcl $(TOP_COMMON)))
+$(TOP_LAYOUT)/2_floorplan.odb: $(TOP_LAYOUT)/stamps/2_floorplan.sha
 	$(call layout,flow/peel_frc/floorplan.tcl,$(TOP_LAYOUT)/logs/2_floorplan.log,$(TOP_ENV))
 
-$(TOP_LAYOUT)/3_pdn.odb: $(TOP_LAYOUT)/2_floorplan.odb flow/peel_frc/pdn.tcl $(TOP_COMMON)
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/3_pdn.sha,$(TOP_LAYOUT)/2_floorplan.odb flow/peel_frc/pdn.tcl $(TOP_COMMON)))
+$(TOP_LAYOUT)/3_pdn.odb: $(TOP_LAYOUT)/stamps/3_pdn.sha
 	$(call layout,flow/peel_frc/pdn.tcl,$(TOP_LAYOUT)/logs/3_pdn.log,$(TOP_ENV))
 
-$(TOP_LAYOUT)/5_place.odb: $(TOP_LAYOUT)/3_pdn.odb flow/peel_frc/place.tcl $(TOP_COMMON)
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/5_place.sha,$(TOP_LAYOUT)/3_pdn.odb flow/peel_frc/place.tcl $(TOP_COMMON)))
+$(TOP_LAYOUT)/5_place.odb: $(TOP_LAYOUT)/stamps/5_place.sha
 	$(call layout,flow/peel_frc/place.tcl,$(TOP_LAYOUT)/logs/5_place.log,$(TOP_ENV))
 
 # Global routing of the placement, with the congestion report that sizes the spine.
-$(TOP_LAYOUT)/5_groute.odb: $(TOP_LAYOUT)/5_place.odb flow/peel_frc/groute.tcl $(TOP_COMMON)
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/5_groute.sha,$(TOP_LAYOUT)/5_place.odb flow/peel_frc/groute.tcl $(TOP_COMMON)))
+$(TOP_LAYOUT)/5_groute.odb: $(TOP_LAYOUT)/stamps/5_groute.sha
 	$(call layout,flow/peel_frc/groute.tcl,$(TOP_LAYOUT)/logs/5_groute.log,$(TOP_ENV))
 
 # The picture is drawn by the open tool from the placed DEF, offscreen.
