@@ -59,14 +59,22 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
 
   # Budgets at 1110 ps less 35 ps of uncertainty. The top's share covers its clock to Q (about 85 ps at SS),
-  # its logic and the spine wire to this edge (about 90 ps per 220 um with one repeater). Every -min is 0.
+  # its logic and the spine wire to this edge (about 90 ps per 220 um with one repeater).
+
+  # Hold budgets at FF. Every functional input leaves a scan flop of the top, whose clock to Q is at least
+  # 24 ps there (SDFHx1 in SLVT at 1.4 fF, with the early derate). The top's tree is balanced to this slice's
+  # insertion delay, and its launching flops may be clocked up to 15 ps before the mean arrival here, so a
+  # register's output arrives no earlier than 9 ps; 8 is used. The quad also passes the two gate levels of
+  # the pool's 6:1 select, at least 10 ps: 18 ps. Test inputs come from the top's ports and keep 0.
+  set register_hold 8
+  set quad_hold 18
 
   # QUAD IN
   # Pool register, age arbiter 150, select tree 120, 6:1 select 60, 220 um: 505 ps, so 560.
   # The slice keeps 515 ps for the accept enable over the 1,073 bits of its quad register.
   set quad_in [get_ports {q_valid q_data[*] q_tile[*] q_quad[*] q_mask[*]}]
   set_input_delay {*}$outside -max 560 $quad_in
-  set_input_delay {*}$outside -min 0 $quad_in
+  set_input_delay {*}$outside -min $quad_hold $quad_in
   # q_ready is a register here; the top needs 220 um, the arbiter and the pool update (about 390 ps).
   set_output_delay {*}$outside -max 700 [get_ports q_ready]
   set_output_delay {*}$outside -min 0 [get_ports q_ready]
@@ -78,13 +86,13 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -min 0 $beat_out
   # tx_ready follows tx_valid over the spine and back: 85 + 90 + arbiter and credit 120 + 90, so 450.
   set_input_delay {*}$outside -max 450 [get_ports tx_ready]
-  set_input_delay {*}$outside -min 0 [get_ports tx_ready]
+  set_input_delay {*}$outside -min $register_hold [get_ports tx_ready]
 
   # FILL BEATS IN
   # Response register, slice-tag decode 40, 220 um and the tree to four slices 60: 275 ps, so 350.
   set beat_in [get_ports {rx_valid rx_data[*] rx_cleared}]
   set_input_delay {*}$outside -max 350 $beat_in
-  set_input_delay {*}$outside -min 0 $beat_in
+  set_input_delay {*}$outside -min $register_hold $beat_in
   set_output_delay {*}$outside -max 700 [get_ports rx_ready]
   set_output_delay {*}$outside -min 0 [get_ports rx_ready]
 
@@ -92,7 +100,7 @@ if {$mode eq "func"} {
   # Core registers of the top, up to 400 um away with repeaters (180 ps): 265 ps, so 350.
   set control_in [get_ports {rst_n cfg_enable cfg_flush cfg_clear_color[*]}]
   set_input_delay {*}$outside -max 350 $control_in
-  set_input_delay {*}$outside -min 0 $control_in
+  set_input_delay {*}$outside -min $register_hold $control_in
 
   # COUNTER EVENTS
   # The top's counters need 400 um (180), the sum over four slices and a 32-bit increment (250) and setup: 600.

@@ -50,6 +50,10 @@ set pin_layers {M3 M5}
 set top_layer M5
 set halo 1.0
 set hold_room 4.0
+set stack_gap_limit 1.0
+# The top mirrors the slice, so its width and pin tracks must map onto the top's tracks both ways.
+set width_step 0.432
+set pin_tracks {M3 {0.018 0.036} M5 {0.012 0.048}}
 
 # UTILIZATION
 set cell_area 0.0
@@ -142,7 +146,8 @@ foreach x [dict keys $columns] {
   set members [dict get $columns $x]
   if {[llength $members] == 2} {
     lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $members] lower upper
-    if {[[$upper getBBox] yMax] != [$core yMax] || [[$lower getBBox] yMax] != [[$upper getBBox] yMin]} {
+    set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+    if {[[$upper getBBox] yMax] != [$core yMax] || $gap < 0 || $gap > $stack_gap_limit * $dbu} {
       fail "pointer banks at x [um $x] are not stacked from the north edge"
     }
   }
@@ -216,11 +221,21 @@ foreach bterm [$block getBTerms] {
         fail "port $name on $layer, expected one of $pin_layers"
       } elseif {[$box yMin] != [$die yMin]} {
         fail "port $name is not on the south edge"
+      } else {
+        lassign [dict get $pin_tracks $layer] offset pitch
+        set centre [expr {([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]}]
+        if {abs(fmod($centre - $offset * $dbu, $pitch * $dbu)) > 0.5} {
+          fail "port $name at x [um $centre] is off the $layer tracks at offset $offset um"
+        }
       }
     }
   }
 }
-pass "pins: [llength [$block getBTerms]] ports on the south edge on $pin_layers, supplies on $top_layer"
+set die_width [expr {[$die dx] / $dbu}]
+if {abs($die_width / $width_step - round($die_width / $width_step)) > 1e-6} {
+  fail "die width [um [$die dx]] is not a multiple of $width_step um"
+}
+pass "pins: [llength [$block getBTerms]] ports on the south edge on $pin_layers and on the top's tracks, supplies on $top_layer"
 
 # ROUTING LAYERS
 start_section

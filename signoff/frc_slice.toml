@@ -43,29 +43,30 @@ name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
 # SLICE PORT BUDGETS
-# Derived in the slice constraints from the spine paths of the top.
+# Derived in the slice constraints from the spine paths of the top. The least input delays are the
+# earliest arrivals from the top's launching flops at the fast corner.
 [[timing.port]]
 name = "q_*"
 modes = ["func"]
-input_ns = [0.0, 0.56]
+input_ns = [0.018, 0.56]
 output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "tx_*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.008, 0.45]
 output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "rx_*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.008, 0.35]
 output_ns = [0.0, 0.70]
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.008, 0.35]
 
 [[timing.port]]
 name = "evt_*"
@@ -75,7 +76,7 @@ output_ns = [0.0, 0.60]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.35]
+input_ns = [0.008, 0.35]
 
 [[timing.port]]
 name = "scan_*"

@@ -72,19 +72,11 @@ proc snap_up {value grid} {
   expr {ceil($value / $grid - 1e-9) * $grid}
 }
 
-# Each column has a channel on its pin side for escape routes and hold buffers, and the logic
-# strip under the macro row must hold the pipeline registers next to the pins.
-set channel_min 10.8
-set strip_min 21.6
-set core_width [snap_up [expr {$macro_row_width + [llength $columns] * $channel_min}] $grid_x]
-set core_height [expr {round($core_target / $core_width / $grid_y) * $grid_y}]
-if {$core_height < $macro_row_height + $strip_min} {
-  set core_height [snap_up [expr {$macro_row_height + $strip_min}] $grid_y]
-  set core_width [snap_up [expr {$core_target / $core_height}] $grid_x]
-}
-
-# Each channel is shared out by the signal pins of its column, since every pin needs its own
-# escape track; none is narrower than 6.48 um, room for hold buffers and the halo.
+# CHANNELS
+# Over the macro row only M5 is free, and its wires cannot jog sideways, so every pin of a column
+# needs a vertical track of its own in the channel before it: M3, and M5 less the supply straps.
+# Each channel holds its column's pins at 70% of those tracks, plus the halo. None is narrower than
+# 6.3 um, so the soft blockage between the halos leaves 4.1 um for hold buffers at the pins.
 set column_pins {}
 foreach column $columns {
   set count 0
@@ -97,11 +89,23 @@ foreach column $columns {
   }
   lappend column_pins $count
 }
-set all_pins [tcl::mathop::+ {*}$column_pins]
-set channel_total [expr {$core_width - $macro_row_width}]
-set channel_floor 6.48
+set halo 1.08
+set channel_floor 6.3
+set track_use 0.7
+set strap_share [expr {1 - (2 * 0.12 + 0.072) / 4.32}]
+set tracks_per_um [expr {$track_use * (1 / 0.036 + $strap_share / 0.048)}]
 set channels [lmap count $column_pins {
-  expr {$channel_floor + ($channel_total - [llength $columns] * $channel_floor) * $count / $all_pins}}]
+  expr {max($channel_floor, $halo + $count / $tracks_per_um)}}]
+
+# CORE SIZE
+# The width is the macro row with its channels; the logic strip under the row takes the rest of the
+# area, and with it every horizontal wire of the logic.
+set core_width [snap_up [expr {$macro_row_width + [tcl::mathop::+ {*}$channels]}] $grid_x]
+set core_height [expr {round($core_target / $core_width / $grid_y) * $grid_y}]
+set strip_min 43.2
+if {$core_height < $macro_row_height + $strip_min} {
+  error "floorplan: the strip under the macro row is [expr {$core_height - $macro_row_height}] um"
+}
 
 set margin 2.16
 set core_x0 $margin
@@ -113,12 +117,21 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
 source $view/make_tracks.tcl
 
+# M3 tracks move to offset 0.018 um. The top mirrors copies of the slice about a width that is a
+# multiple of 0.432 um, and only at this offset do the mirrored M3 pins land on its tracks too.
+set m3 [[ord::get_db_tech] findLayer M3]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m3]
+make_tracks M3 -x_offset 0.018 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, %.1f%% used, channels %s um" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [lmap width $channels {format %.2f $width}]]
 
 # MACRO ROW
 # Flush with the north edge, away from the spine-facing south edge; all R0, so pins face west.
+# Stacked pointer banks stand ten M4 tracks apart: abutted, the lowest pin of the upper bank lies
+# 0.048 um above the obstruction of the lower one, and the router left shorts at both of them.
+set stack_gap 0.48
 set west_edge $core_x0
 foreach column $columns width $channels {
   set west_edge [expr {$west_edge + $width}]
@@ -128,6 +141,7 @@ foreach column $columns width $channels {
     set y [expr {$y - [um $inst Height]}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
+    set y [expr {$y - $stack_gap}]
   }
   set west_edge [expr {$west_edge + [um [lindex $column 0] Width]}]
 }
@@ -135,7 +149,6 @@ foreach column $columns width $channels {
 # KEEP-OUTS
 # A soft blockage over each channel keeps the global placer out, since a cell there reaches the
 # rest only around the macros; repair can still put hold buffers next to the pins.
-set halo 1.08
 foreach column $columns width $channels {
   set top 0
   set bottom 1e12

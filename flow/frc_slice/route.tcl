@@ -12,7 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -congestion_report_file $reports/7_congestion.rpt -allow_congestion
 
 # REPAIR ON GLOBAL ROUTES
+# Detours on the global routes push some slews over the limit, so the limits are repaired before timing.
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 6
 detailed_placement
