@@ -62,9 +62,16 @@ module frc_tile_state
   assign read_state = read_word[read_tile_q[4:1] * TILE_STATE_W +: TILE_STATE_W];
   assign lookup_cleared = (read_state == '0);
 
+  // The field is written through a decode rather than a variable part-select. Yosys writes that
+  // part-select out as a select with a negative offset, which Verilator reads at offset 0, so the
+  // netlist simulated for the mutant check would lose the mark.
   always_comb begin
     marked_word = read_word;
-    marked_word[read_tile_q[4:1] * TILE_STATE_W +: TILE_STATE_W] = STATE_STORED;
+    for (int f = 0; f < 64 / TILE_STATE_W; f++) begin
+      if (read_tile_q[4:1] == 4'(f)) begin
+        marked_word[f*TILE_STATE_W +: TILE_STATE_W] = STATE_STORED;
+      end
+    end
   end
 
   // BANKS
