@@ -97,9 +97,14 @@ if {$mode eq "func"} {
 
   # TEST
   # Held by case analysis above; the delays time the scan enable tree where a flow leaves it free.
-  set test_in [get_ports {scan_en test_mode scan_in[*]}]
-  set_input_delay {*}$core_outside -max 555 $test_in
-  set_input_delay {*}$core_outside -min 0 $test_in
+  # scan_en and test_mode come from the chip's test controller and are static in this mode, so they
+  # get 100 ps: their tree then has the rest of the cycle to reach all four slices.
+  set test_control [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_outside -max 100 $test_control
+  set_input_delay {*}$core_outside -min 0 $test_control
+  set scan_chain_in [get_ports {scan_in[*]}]
+  set_input_delay {*}$core_outside -max 555 $scan_chain_in
+  set_input_delay {*}$core_outside -min 0 $scan_chain_in
   set_output_delay {*}$core_outside -max 555 [get_ports {scan_out[*]}]
   set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 

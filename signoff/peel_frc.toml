@@ -53,7 +53,13 @@ lib = { slow = "$slice_views/frc_slice_SS.lib", typical = "$slice_views/frc_slic
 model = ["rtl/frc_slice.sv"]
 
 # TEST PORTS
-# Scan ports are held by case analysis in func; their budgets time the scan-enable tree.
+# Scan ports are held by case analysis in func; their budgets time the scan-enable tree. The first
+# entry that matches a port binds, so scan_en stands before scan_*.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -63,7 +69,7 @@ output_ns = [0.0, 0.555]
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.555]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "*"
