@@ -17,10 +17,13 @@ slice-route-1       frc_slice   7a75560                  detailed     -144      
 top-place-A         peel_frc    17:01 netlist            placement    -260      -91.7     --         916,241      --       --            top_spine
 top-place-r3        peel_frc    17:01 netlist            placement    -806      -5.66     --         67,017       --       --            top_spine
 top-place-p6        peel_frc    c16a9a1                  placement    +127.0    0         --         3,192        --       --            top_spine
+slice-route-r9      frc_slice   de34a7d                  detailed     +58.4     0         +8.2       none         0        14,282        slice_route
+top-place-real      peel_frc    04fb5cc, r9 views        placement    +84.4     0         --         --           --       --            top_real_views
+top-groute-real     peel_frc    04fb5cc, r9 views        global rte   -1.2      -0.001    --         10,571       --       --            top_real_views
 bench-1             peel_frc    245592e                  testbench    --        --        --         --           --       --            bench_first_runs
 bench-2             peel_frc    e4a233d                  testbench    --        --        --         --           --       --            bench_first_runs
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
-Area is the design area that the stage reports (cells and macros). The top runs use a stand-in slice
-abstract of 196.992 x 131.76 um, since the slice is not routed yet; their overflow is in track-gcell
-edges, the slice's as the share of the die over capacity.
+Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
+use a stand-in slice abstract of 196.992 x 131.76 um; the later ones use the views of slice run r9.
+The top's overflow is in tracks over gcell edges, the slice's as the share of the die over capacity.

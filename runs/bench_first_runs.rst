@@ -38,6 +38,13 @@ test=apb               PASS
 test=flush             PASS
 =====================  ======  ==========================================
 
-The mutant check's first run, with no mutant switched on, fails on seven of the eight runs on the
-design as the mutant flow elaborates it; that is listed as open. Two new checks (link up with both
+The mutant check's first run, with no mutant switched on, failed on seven of the eight runs on the
+design as the mutant flow elaborates it: stored tiles read back as cleared, so refills were answered
+with the clear color. Swapping modules of the elaborated design into the RTL one at a time found the
+tile state. Its mark write-back, a part-select at a variable offset, was printed by the elaboration
+as a select with a negative offset on a 4-bit constant, and the simulator cut that index to 2 bits
+and read offset 0 for all 16 fields (1,813 mismatches in 4,000 random lookups). The elaboration's own
+evaluation is correct, so the fault lies between the two open tools. The tile state now writes the
+field through a decode (commit 04fb5cc), and the mutant check then ran in 15.5 minutes: 25 of 30
+caught over all modules (83.3%, the bar is 85%), 18 of 20 in control logic (90%, the bar is 70%). Two new checks (link up with both
 export ports ready, and the wait for an empty pool) have not yet been seen to fail on a bad input.

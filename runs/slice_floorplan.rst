@@ -13,13 +13,13 @@ the die over capacity, up to 462% at one gcell, with 2,005 nets crossing x = 75 
 tracks run under the macro row. Ordering the banks by engine, F0 F2 P0/P2 spill P1/P3 F1 F3, with
 each pixel's pins under its own bank and the channels sized by pin count, gave:
 
-=================================================  ====================  ==========  ===================
-Floorplan                                          Die over capacity     Worst gcell  Overfull gcell edges
-=================================================  ====================  ==========  ===================
-plan's order, pins by interface                    37%                   462%        10,598
-banks by engine, pins by pixel                     23%                   154%        395
-plus channels sized by pins and blocked (adopted)  26%                   138%        0
-=================================================  ====================  ==========  ===================
+=================================================  ====================  ============  ====================
+Floorplan                                          Die over capacity     Worst gcell   Overfull gcell edges
+=================================================  ====================  ============  ====================
+plan's order, pins by interface                    37%                   462%          10,598
+banks by engine, pins by pixel                     23%                   154%          395
+plus channels sized by pins and blocked (adopted)  26%                   138%          0
+=================================================  ====================  ============  ====================
 
 Timing
 ------

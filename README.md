@@ -9,13 +9,12 @@ cell view, on a 900 MHz core clock and a 100 MHz asynchronous APB clock.
 
 ![Top floorplan: four slices around the spine](runs/peel_frc_floorplan.png)
 
-The picture is the top's placed floorplan of run top-place-p6, drawn by `flow/peel_frc/picture.tcl`
-(standard cells are too small to show at this size). Its slices are a stand-in abstract of the
-planned size, because the slice is not routed yet.
+The picture is the top's placed floorplan of run top-place-real (385.56 x 389.88 um), drawn by
+`flow/peel_frc/picture.tcl` from the placed DEF; standard cells are too small to show at this size.
 
-**The design is not signed off.** The slice is placed and through its clock tree, but its detailed
-route still has 46,580 violations; the top is placed on a stand-in slice abstract and not routed.
-No GDS, SPEF or hand-off view exists yet, and no full sign-off run has been made.
+**The design is not signed off.** The slice routes with no router violations and meets timing on the
+flow's own extraction; the top is placed and globally routed on the slice's views but not routed in
+detail. No GDS or hand-off view is built yet, and no full sign-off run has been made.
 
 ## Targets and results
 
@@ -24,21 +23,22 @@ them.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.11 ns, 35 ps uncertainty | slice placed +56.1 ps, after clock tree +18.1 ps; top placed +127.0 ps | slice-place, slice-cts, top-place-p6 |
-| Hold | 8 ps uncertainty, at FF | slice after clock tree +7.2 ps; top not run | slice-cts |
-| Routed timing | both levels | slice route failed (-144 ps, 46,580 violations); top not routed | slice-route-1 |
+| Core clock, setup | 1.11 ns at SS, 5% OCV, 35 ps uncertainty | slice routed +58.4 ps; top placed +84.4 ps, globally routed -1.2 ps | slice-route-r9, top-place-real, top-groute-real |
+| Hold | at FF, 8 ps uncertainty | slice routed +8.2 ps; top not run | slice-route-r9 |
+| Routing | no violations | slice 0 router violations; top 10,571 tracks over capacity at global route, not routed in detail | slice-route-r9, top-groute-real |
 | Throughput | 2 quads a cycle; at least 1,980 per 1,000 cycles | 2,000 on both workload patterns | bench-2 (test=workload) |
 | Depth-return bus | exactly 3 register stages | checked on every beat of every testbench run | bench-2 |
 | Update to next quad | within 4 cycles of the bank read | 3 cycles; RTL assertions and the testbench | bench-2 |
-| Port budgets, modes, crossings bounds | export 500, L2 610, depth 445, APB 5000 ps; func and shift | early sign-off passes at both levels | CI |
-| Starting utilisation | 52% per slice | 51.6% | slice-place |
-| Channels between slices | at most 12 um | 10.584 um | top-place-p6 |
+| Port budgets, modes, crossing bounds | export 500, L2 610, depth 445, APB 5000 ps; func and shift | early sign-off passes at both levels | CI |
+| Starting utilisation | 52% per slice | 51.6% | slice-route-r9 |
+| Channels between slices | at most 12 um | 10.584 um | top-place-real |
 | Routing layers | slices M1-M5, top to M7, power M8 and M9 | set in the flow and held by the floorplan checks | CI |
 | Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains planned, not stitched | slice-place |
-| SLVT share | at most 28% per level | slice 0.6% after the clock tree | slice-cts |
+| SLVT share | at most 28% per level | slice 6.4% after routing repair | slice-route-1 |
 | Static IR drop | 2.5% (0.75% slice, 1.75% top) | not run | -- |
 | Cells | slice 26,000, top 14,000 (plan) | slice 32,155, top 35,542 at synthesis | synth-1 |
-| Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | synthesis and placement use only the view; the routed-netlist script is not written | synth-1 |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 90% (18 of 20) | bench-2 |
+| Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | synthesis and layout read only the view; the routed-netlist script is not written | synth-1 |
 
 ## Layout of the repository
 
@@ -70,12 +70,13 @@ project's sign-off. `build/` holds every result and can be removed at any time.
 
 ## Open items
 
-- The slice does not route at its current floorplan; a squarer core and lower hold-buffer load are
-  being tried (`runs/slice_floorplan.rst`).
-- The top's spine was sized with a stand-in slice whose `q_` pins stand at the channel end; the real
-  slice spreads them by pixel, so the top must be placed again on the real abstract.
-- The mutant check's first run, with no mutant switched on, fails seven of the eight testbench runs
-  on the design as the mutant flow elaborates it (`tb/pending`); no mutant verdict exists yet.
+- The top's global route leaves 10,571 tracks over capacity on the routed slice's views (3,192 with
+  the stand-in whose `q_` pins stood at the channel end); the spine or the slice's `q_` pin order
+  must move before detailed routing (`runs/top_real_views.rst`).
+- The mutant check catches 25 of 30 mutants over all modules, one short of its bar (`tb/pending`).
+- The mutant flow's elaborated netlist read a variable part-select write at offset 0 in the
+  simulator it uses; the tile-state RTL writes that field through a decode instead
+  (`runs/bench_first_runs.rst`).
 - Not run yet: routing, GDS and hand-off views, IR drop, gate-level and scan-shift simulation, the
   four-state reset check, flat timing, the routed-netlist cell and SLVT script, coverage.
 - RTL freeze has not been declared.
