@@ -22,7 +22,7 @@ test: ci
 
 # CONTINUOUS INTEGRATION
 ci: lock function-frc_slice function-peel_frc place-frc_slice check-stage-frc_slice \
-    check-floorplan-frc_slice eqcheck-frc_slice early-frc_slice early-peel_frc
+    check-floorplan-frc_slice equivalence-frc_slice early-frc_slice early-peel_frc
 
 lock:
 	$(SIGNOFF) lock

@@ -113,12 +113,12 @@ check-floorplan-frc_slice: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/5_place
 
 # EQUIVALENCE
 # The last netlist of the slice's flow against the RTL.
-eqcheck-frc_slice: $(SLICE_BUILD)/5_place.v
+equivalence-frc_slice: $(SLICE_BUILD)/5_place.v
 	$(call equivalence,frc_slice,$(SLICE_BUILD)/5_place.v,$(SLICE_BUILD)/synth/stages,\
-	  $(SLICE_BUILD)/eqcheck,$(RTL_SOURCES))
+	  $(SLICE_BUILD)/equivalence,$(RTL_SOURCES))
 
 $(SLICE_BUILD)/5_place.v: $(SLICE_BUILD)/5_place.odb
 
-.PHONY: eqcheck-frc_slice view synth-frc_slice synth-peel_frc floorplan-frc_slice pdn-frc_slice scan-frc_slice \
+.PHONY: equivalence-frc_slice view synth-frc_slice synth-peel_frc floorplan-frc_slice pdn-frc_slice scan-frc_slice \
         place-frc_slice cts-frc_slice route-frc_slice views-frc_slice \
         check-floorplan-frc_slice
