@@ -46,3 +46,11 @@ define equivalence
 	cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  tail -15 eqcheck.log; exit $$status
 endef
+
+# $(call simulate,TOP,FILES,LOG)
+# Compiles and runs a testbench in four states; the testbench ends with BENCH PASS or fails the run.
+define simulate
+	mkdir -p $(dir $(3))
+	$(SIM_TOOL) sim $(2) --top $(1) --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	tail -1 $(3) | grep -x 'BENCH PASS'
+endef
