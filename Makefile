@@ -11,7 +11,7 @@ SIGNOFF_JOBS ?= 4
 CI_OUT ?= build/ci
 
 .PHONY: help test ci lock function-frc_slice function-peel_frc early-frc_slice early-peel_frc \
-        signoff signoff-frc_slice signoff-peel_frc check-stage-frc_slice
+        signoff signoff-frc_slice signoff-peel_frc check-stage-frc_slice unit
 
 help:
 	@echo "make test       the continuous-integration run (same as make ci)"
@@ -21,7 +21,7 @@ help:
 test: ci
 
 # CONTINUOUS INTEGRATION
-ci: lock function-frc_slice function-peel_frc place-frc_slice check-stage-frc_slice \
+ci: lock unit function-frc_slice function-peel_frc place-frc_slice check-stage-frc_slice \
     check-floorplan-frc_slice equivalence-frc_slice early-frc_slice early-peel_frc
 
 lock:
@@ -53,6 +53,21 @@ check-stage-frc_slice: $(SLICE_BUILD)/5_place.odb flow/common/check_stage.tcl
 	@if grep -h 'not found' $(SLICE_BUILD)/logs/check_stage.log; then \
 	  echo "check_stage: a constraint matches nothing"; exit 1; fi
 	grep -h '^FAIL\|^check_stage' $(SLICE_BUILD)/logs/check_stage.log
+
+# UNIT TESTBENCHES
+# The slice's smoke testbench reads the library's clock-gate cell model from the installed platform.
+ENGINE_UNIT_FILES := rtl/frc_pkg.sv rtl/frc_sample_match.sv rtl/frc_frag_match.sv rtl/frc_allocate.sv \
+                     rtl/frc_spill_table.sv rtl/frc_tag_table.sv tb/unit/frc_engine_unit_tb.sv
+SLICE_SMOKE_FILES := rtl/frc_pkg.sv rtl/frc_clock_gate.sv rtl/frc_sram_256x128.sv rtl/frc_sram_256x32.sv \
+                     rtl/frc_sram_64x256.sv models/fakeram_256x128.v models/fakeram7_256x32.v models/fakeram7_64x256.v \
+                     rtl/frc_sample_match.sv rtl/frc_frag_match.sv rtl/frc_allocate.sv rtl/frc_spill_table.sv \
+                     rtl/frc_tag_table.sv rtl/frc_slice_engine.sv rtl/frc_tile_xfer.sv rtl/frc_slice.sv \
+                     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                     tb/unit/frc_slice_smoke_tb.sv
+
+unit:
+	$(call simulate,frc_engine_unit_tb,$(ENGINE_UNIT_FILES),build/unit/engine.log)
+	$(call simulate,frc_slice_smoke_tb,$(SLICE_SMOKE_FILES),build/unit/slice_smoke.log)
 
 # SIGN-OFF
 signoff: signoff-frc_slice signoff-peel_frc

@@ -62,7 +62,8 @@ The project needs the tools listed in `tools/README.rst`, the ASAP7 platform of 
 OpenROAD flow scripts, Verilator, Yosys and the sign-off command `signoff`, whose verdict is the
 project's sign-off. `build/` holds every result and can be removed at any time.
 
-- `make test` is the continuous-integration run (`.ci/run` calls it): the lock comparison, the
+- `make test` is the continuous-integration run (`.ci/run` calls it): the lock comparison, the unit
+  and smoke testbenches,
   testbench and mutants at both levels, the slice's flow through placement with its stage gate,
   floorplan check and equivalence check, and the early sign-off of both levels.
 - `make model` runs the two Murphi models (needs the `rumur` package; outside CI).
