@@ -63,11 +63,13 @@ OpenROAD flow scripts, Verilator, Yosys and the sign-off command `signoff`, whos
 project's sign-off. `build/` holds every result and can be removed at any time.
 
 - `make test` is the continuous-integration run (`.ci/run` calls it): the lock comparison, the unit
-  and smoke testbenches, the top-level testbench and mutants at both levels, the slice's flow through placement with its stage gate,
-  floorplan check and equivalence check, and the early sign-off of both levels.
+  and smoke testbenches, the top-level testbench and mutants at both levels, the slice's flow through
+  placement with its stage gate, floorplan check and equivalence check, and the early sign-off of
+  both levels.
 - `make unit` runs the unit and smoke testbenches alone.
 - `make model` runs the two Murphi models (needs the `rumur` package; outside CI).
-- `make signoff` runs the full sign-off at both levels. It cannot pass yet, since no level is routed.
+- `make signoff` runs the sign-off command at both levels on what `build/` holds. The rules that take
+  every level to GDS are not written yet, so it cannot pass.
 
 ## Open items
 
