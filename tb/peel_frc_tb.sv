@@ -128,6 +128,10 @@ module peel_frc_tb;
   bit     depth_held_valid = 1'b0;
   color_t palette [int][$];
   int     style_of [int];
+  bit     link_watch = 1'b0;                  // count request beats and the cycles they span
+  longint link_first = -1;
+  longint link_last = -1;
+  longint link_beats = 0;
 
   // CYCLE STEP
   // Runs at every falling edge of clk: outputs are those after edge n-1, drives are for edge n.
@@ -180,6 +184,11 @@ module peel_frc_tb;
     logic [1:0] slice;
     l2.step(l2_link_up, l2_req_valid, l2_req_data, l2_req_slice, l2_req_kind, l2_req_tile,
             l2_req_last, l2_rsp_credit, credit, valid, data, slice);
+    if (link_watch && l2_link_up === 1'b1 && l2_req_valid === 1'b1) begin
+      if (link_first < 0) link_first = cycle;
+      link_last = cycle;
+      link_beats++;
+    end
     l2_req_credit = credit;
     l2_rsp_valid = valid;
     l2_rsp_data = valid ? data : l2_rsp_data;
@@ -463,6 +472,19 @@ module peel_frc_tb;
     end
   endtask
 
+  // As wait_quiet, while link 0 holds a quad that cannot be taken
+  task automatic wait_quiet_except_link0(int quiet_cycles = 300);
+    longint start = cycle;
+    while (!link1.empty() || !l2.idle() || cycle - l2.last_activity < quiet_cycles
+           || cycle - link0.last_accept_cycle < quiet_cycles || cycle - link1.last_accept_cycle < quiet_cycles) begin
+      @(posedge clk);
+      if (cycle - start > 100000) begin
+        fail("L2 or link 1 traffic never ended");
+        finish_run();
+      end
+    end
+  endtask
+
   task automatic flush(output longint busy_polls);
     logic [APB_DATA_W-1:0] data;
     int polls = 0;
@@ -683,7 +705,21 @@ module peel_frc_tb;
       fail($sformatf("throughput %0.1f quads per 1,000 cycles is below the limit of 1,980", worst));
     if (reference.expansions != 0)
       fail("the workload expanded a pixel, so its throughput is not the steady-state figure");
+
+    // The flush evicts sixteen dirty tiles from every slice with request credits always granted. The link
+    // takes one beat per cycle, idle only in the cycle after each packet's first beat; the floor of three
+    // beats in four cycles leaves room for the slices' own beat rate.
+    link_watch = 1'b1;
+    link_first = -1;
+    link_beats = 0;
     flush_and_check("workload");
+    link_watch = 1'b0;
+    note($sformatf("workload flush: %0d request beats in %0d cycles", link_beats, link_last - link_first + 1));
+    if (link_beats < 64 * (FRAG_BEATS + PTR_BEATS))
+      fail($sformatf("workload flush: %0d request beats, expected at least %0d", link_beats, 64 * (FRAG_BEATS + PTR_BEATS)));
+    else if (4 * link_beats < 3 * (link_last - link_first + 1))
+      fail($sformatf("workload flush: %0d request beats took %0d cycles, below three beats in four cycles",
+                     link_beats, link_last - link_first + 1));
   endtask
 
   // RANDOM
@@ -949,6 +985,91 @@ module peel_frc_tb;
     flush_and_check("miss behind an owner's quad");
   endtask
 
+  task automatic accept_span(frc_export_link link, longint first, longint last, output longint span);
+    longint start;
+    while (link.accepted < first) @(posedge clk);
+    start = link.last_accept_cycle;
+    while (link.accepted < last) @(posedge clk);
+    span = link.last_accept_cycle - start;
+  endtask
+
+  // Spill work of an expanded pixel takes one frozen cycle when its row needs no read in P4. Engine 0's
+  // pixels (0 and 2) are fully covered and engine 1's partly, so each pair costs as much as two full ones.
+  task automatic case_spill_timing();
+    const logic [MASK_W-1:0] masks [3] = '{32'hFFFF_FFFF, 32'h3CFF_3CFF, 32'h3C3C_3C3C};
+    const string names [3] = '{"all full", "engine 1 partly covered", "all partly covered"};
+    for (int pass = 0; pass < 2; pass++) begin
+      int slices [2] = '{pass, pass + 2};
+      int tiles [2];
+      longint span [2][3];
+      for (int k = 0; k < 2; k++) begin
+        tiles[k] = tile_of(slices[k], 700);
+        for (int q = 0; q < 8; q++) send(k ? link1 : link0, noisy_quad(tiles[k], q));
+      end
+      wait_quiet();
+      for (int m = 0; m < 3; m++) begin
+        longint base0 = link0.accepted;
+        longint base1 = link1.accepted;
+        longint span0;
+        longint span1;
+        for (int i = 0; i < 48; i++)
+          for (int k = 0; k < 2; k++) begin
+            quad_t q = noisy_quad(tiles[k], i % 8);
+            q.mask = masks[m];
+            send(k ? link1 : link0, q);
+          end
+        fork
+          accept_span(link0, base0 + 8, base0 + 40, span0);
+          accept_span(link1, base1 + 8, base1 + 40, span1);
+        join
+        span[0][m] = span0;
+        span[1][m] = span1;
+        wait_quiet();
+      end
+      for (int k = 0; k < 2; k++) begin
+        note($sformatf("spill timing, slice %0d: 32 quads taken in %0d cycles %s, %0d %s, %0d %s", slices[k],
+                       span[k][0], names[0], span[k][1], names[1], span[k][2], names[2]));
+        if (span[k][1] > span[k][0] + 4 || span[k][1] < span[k][0] - 4)
+          fail($sformatf("spill timing, slice %0d: 32 quads with %s took %0d cycles, with %s %0d; one write cycle per expanded pixel expected in both",
+                         slices[k], names[1], span[k][1], names[0], span[k][0]));
+      end
+    end
+    flush_and_check("spill timing");
+  endtask
+
+  // The spill reserve evicts the least recently used owner of spill rows. Each slice holds seven tiles in
+  // slots 0 to 6, in the order of their first quads: X owns rows 0 to 11, A (slot 5) row 12 and Y rows 13
+  // to 60, and the four others own none. The oldest tile, N in slot 2, owns none and A is the oldest owner,
+  // so Y's next quad must evict A alone.
+  task automatic case_reserve_victim();
+    const int slot_tile [7] = '{600, 601, 602, 603, 604, 605, 606};   // X, P, N, P, P, A, Y
+    int mark;
+    logic [APB_DATA_W-1:0] stalls_start;
+    logic [APB_DATA_W-1:0] stalls_end;
+    apb_read_ok(SPILL_STALLS, stalls_start, "SPILL_STALLS");
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      frc_export_link link = link_of(s);
+      for (int q = 0; q < 3; q++) send(link, noisy_quad(tile_of(s, slot_tile[0]), q));
+      for (int k = 1; k <= 4; k++) send(link, plain_quad(tile_of(s, slot_tile[k]), 0, 2));
+      send(link, mixed_quad(tile_of(s, slot_tile[5]), 0, 4'b0001));
+      send(link, plain_quad(tile_of(s, slot_tile[0]), 5, 2));
+      send(link, plain_quad(tile_of(s, slot_tile[1]), 5, 2));
+      for (int q = 0; q < 12; q++) send(link, noisy_quad(tile_of(s, slot_tile[6]), q));
+    end
+    wait_quiet();
+    mark = log_mark();
+    for (int s = 0; s < SLICE_COUNT; s++) send(link_of(s), noisy_quad(tile_of(s, slot_tile[6]), 12));
+    wait_quiet();
+    for (int s = 0; s < SLICE_COUNT; s++)
+      if (log_count(mark, s, KIND_EVICT) != 1 || log_find(mark, s, KIND_EVICT, tile_of(s, slot_tile[5])) < 0)
+        fail($sformatf("reserve victim case, slice %0d: %0d EVICT packets for the quad of Y, expected one, of tile A",
+                       s, log_count(mark, s, KIND_EVICT)));
+    apb_read_ok(SPILL_STALLS, stalls_end, "SPILL_STALLS");
+    if (stalls_end - stalls_start != SLICE_COUNT)
+      fail($sformatf("reserve victim case: SPILL_STALLS rose by %0d, expected one per slice", stalls_end - stalls_start));
+    flush_and_check("spill reserve victim");
+  endtask
+
   task automatic test_directed();
     start_block(0);
     case_order();
@@ -960,6 +1081,10 @@ module peel_frc_tb;
     case_free_slot();
     restart_core();
     case_miss_behind_owner();
+    restart_core();
+    case_spill_timing();
+    restart_core();
+    case_reserve_victim();
   endtask
 
   // CORE RESET
@@ -1090,18 +1215,29 @@ module peel_frc_tb;
     apb_write_ok(CTRL, CTRL_RESET, "CTRL");
     wait_pool_empty();
 
-    // Slice 2 disabled: other slices go on
-    apb_write_ok(CTRL, CTRL_RESET & ~32'h40, "CTRL");
-    wait_cycles(20);
-    for (int i = 0; i < 3; i++) link0.push(make_quad(traffic_tiles[2][i], 0, MASK_FULL));
-    for (int i = 0; i < 6; i++) link1.push(make_quad(traffic_tiles[i % 2][i], 1, MASK_FULL));
-    wait_cycles(300);
-    if (link1.queue.size() != 0 || link1.valid)
-      fail("with slice 2 disabled, quads for slices 0 and 1 did not pass the waiting ones");
-    if (!link0.empty() && link0.accepted == 0)
-      fail("slice 2 disabled: its quads never entered the pool");
-    apb_write_ok(CTRL, CTRL_RESET, "CTRL");
-    wait_quiet();
+    // Each slice disabled in turn: link 0 stops with its three pool entries holding that slice's quads,
+    // and quads for the other slices on link 1 go on.
+    for (int off = 0; off < SLICE_COUNT; off++) begin
+      longint taken0;
+      logic [APB_DATA_W-1:0] quads;
+      apb_write_ok(CTRL, CTRL_RESET & ~(32'h10 << off), "CTRL");
+      wait_cycles(20);
+      taken0 = link0.accepted;
+      for (int i = 0; i < 4; i++) link0.push(make_quad(traffic_tiles[off][i], 0, MASK_FULL));
+      for (int i = 0; i < 6; i++) link1.push(make_quad(traffic_tiles[(off + 1 + i % 3) % SLICE_COUNT][i], 1, MASK_FULL));
+      wait_quiet_except_link0();
+      if (link1.queue.size() != 0 || link1.valid)
+        fail($sformatf("with slice %0d disabled, quads for the other slices did not pass the waiting ones", off));
+      if (link0.accepted - taken0 != 3 || !link0.valid)
+        fail($sformatf("slice %0d disabled: link 0 took %0d of its 4 quads, expected 3 with the fourth held", off,
+                       link0.accepted - taken0));
+      apb_read_ok(QUADS, quads, "QUADS");
+      if (quads !== 32'(quads_since_reset - 3))
+        fail($sformatf("slice %0d disabled: QUADS is %0d with its 3 quads waiting in the pool, expected %0d", off,
+                       quads, quads_since_reset - 3));
+      apb_write_ok(CTRL, CTRL_RESET, "CTRL");
+      wait_quiet();
+    end
 
     // Polls and a flush through a core reset
     feeding = 1'b1;
