@@ -48,3 +48,16 @@ evaluation is correct, so the fault lies between the two open tools. The tile st
 field through a decode (commit 04fb5cc), and the mutant check then ran in 15.5 minutes: 25 of 30
 caught over all modules (83.3%, the bar is 85%), 18 of 20 in control logic (90%, the bar is 70%). Two new checks (link up with both
 export ports ready, and the wait for an empty pool) have not yet been seen to fail on a bad input.
+
+Surviving mutants
+-----------------
+
+Tests added for the top's survivors (commit after 04fb5cc): a spill-timing case (a fully covered
+expanded pixel on engine 0 must not push engine 1's spill work into another cycle), each slice
+disabled in turn, a reserve case whose least recently used owner holds a single spill row, and a
+floor of three request beats in four cycles for the workload's final flush. The top's mutant check
+then caught 29 of 30 over all modules and 19 of 20 in control logic (CI trial of 2026-12-20, 13 min
+17 s for the whole CI run). The two survivors change nothing that the specification defines: a PREADY
+condition reachable only through an illegal two-cycle APB setup phase, and a stuck spill chip enable
+that adds reads whose data nothing uses. The slice's check, which mutates all four copies through
+the same testbench, caught 25 of 30 over all modules, one short of the bar; it is listed as open.
