@@ -1070,6 +1070,64 @@ module peel_frc_tb;
     flush_and_check("spill reserve victim");
   endtask
 
+  // Victim order of misses with every slot valid. Each slice fills slots 0 to 15 in order and then touches every
+  // tile except those of slots 0 and 4, so the next two misses must evict the tile of slot 0 and then that of slot 4.
+  task automatic case_lru_victim();
+    int mark;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      for (int k = 0; k < RESIDENT_TILES; k++) send(link_of(s), plain_quad(tile_of(s, 500 + k), 0, 2));
+      for (int k = 1; k < RESIDENT_TILES; k++)
+        if (k != 4) send(link_of(s), plain_quad(tile_of(s, 500 + k), 1, 2));
+    end
+    wait_quiet();
+    mark = log_mark();
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      send(link_of(s), plain_quad(tile_of(s, 500 + RESIDENT_TILES), 0, 2));
+      send(link_of(s), plain_quad(tile_of(s, 501 + RESIDENT_TILES), 0, 2));
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      int first = log_find(mark, s, KIND_EVICT, tile_of(s, 500));
+      int second = log_find(mark, s, KIND_EVICT, tile_of(s, 504));
+      if (log_count(mark, s, KIND_EVICT) != 2 || first < 0 || second < first)
+        fail($sformatf("LRU victim case, slice %0d: %0d EVICT packets for two new tiles, expected two, of the tiles of slots 0 and 4 in that order",
+                       s, log_count(mark, s, KIND_EVICT)));
+    end
+    flush_and_check("LRU victim");
+  endtask
+
+  // The reserve's victim among sixteen valid slots. X (slot 0) owns rows 0 to 35, A (slot 6) row 36 alone and
+  // Y (slot 15) rows 37 to 60; the other tiles own none. N (slot 14) is older than every owner and A is the
+  // oldest owner, so Y's seventh quad must evict A alone.
+  task automatic case_reserve_owner();
+    int mark;
+    logic [APB_DATA_W-1:0] stalls_start;
+    logic [APB_DATA_W-1:0] stalls_end;
+    apb_read_ok(SPILL_STALLS, stalls_start, "SPILL_STALLS");
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      frc_export_link link = link_of(s);
+      for (int q = 0; q < 9; q++) send(link, noisy_quad(tile_of(s, 800), q));
+      for (int k = 1; k <= 5; k++) send(link, plain_quad(tile_of(s, 800 + k), 0, 2));
+      send(link, mixed_quad(tile_of(s, 806), 0, 4'b0001));
+      for (int k = 7; k <= 14; k++) send(link, plain_quad(tile_of(s, 800 + k), 0, 2));
+      send(link, plain_quad(tile_of(s, 806), 5, 2));
+      send(link, plain_quad(tile_of(s, 800), 9, 2));
+      for (int q = 0; q < 6; q++) send(link, noisy_quad(tile_of(s, 815), q));
+    end
+    wait_quiet();
+    mark = log_mark();
+    for (int s = 0; s < SLICE_COUNT; s++) send(link_of(s), noisy_quad(tile_of(s, 815), 6));
+    wait_quiet();
+    for (int s = 0; s < SLICE_COUNT; s++)
+      if (log_count(mark, s, KIND_EVICT) != 1 || log_find(mark, s, KIND_EVICT, tile_of(s, 806)) < 0)
+        fail($sformatf("reserve owner case, slice %0d: %0d EVICT packets for the seventh quad of Y, expected one, of tile A",
+                       s, log_count(mark, s, KIND_EVICT)));
+    apb_read_ok(SPILL_STALLS, stalls_end, "SPILL_STALLS");
+    if (stalls_end - stalls_start != SLICE_COUNT)
+      fail($sformatf("reserve owner case: SPILL_STALLS rose by %0d, expected one per slice", stalls_end - stalls_start));
+    flush_and_check("spill reserve owner");
+  endtask
+
   task automatic test_directed();
     start_block(0);
     case_order();
@@ -1085,6 +1143,10 @@ module peel_frc_tb;
     case_spill_timing();
     restart_core();
     case_reserve_victim();
+    restart_core();
+    case_lru_victim();
+    restart_core();
+    case_reserve_owner();
   endtask
 
   // CORE RESET
