@@ -60,4 +60,7 @@ then caught 29 of 30 over all modules and 19 of 20 in control logic (CI trial of
 17 s for the whole CI run). The two survivors change nothing that the specification defines: a PREADY
 condition reachable only through an illegal two-cycle APB setup phase, and a stuck spill chip enable
 that adds reads whose data nothing uses. The slice's check, which mutates all four copies through
-the same testbench, caught 25 of 30 over all modules, one short of the bar; it is listed as open.
+the same testbench, first caught 25 of 30 over all modules; two directed cases (the least recently
+used victim when slot 0 is the oldest and slot 4 the next, and the spill owner to evict when the only
+single-row owner sits in slot 6) raised it to 28 of 30, with 19 of 20 in control logic (commit
+afd2bb0).

@@ -38,7 +38,7 @@ fe07573 (13 min 18 s).
 | SLVT share | at most 28% per level | slice 6.4% after routing repair | slice-route-1 |
 | Static IR drop | 2.5% (0.75% slice, 1.75% top) | not run | -- |
 | Cells | slice 26,000, top 14,000 (plan) | slice 32,155, top 35,542 at synthesis | synth-1 |
-| Mutants | 85% of 30, 70% of 20 in control | top 96.7% (29 of 30) and 95% (19 of 20); slice 83.3% (25 of 30), control passes | CI |
+| Mutants | 85% of 30, 70% of 20 in control | top 96.7% (29 of 30) and 95% (19 of 20); slice 93.3% (28 of 30) and 95% (19 of 20) | CI |
 | Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | synthesis and layout read only the view; the routed-netlist script is not written | synth-1 |
 
 ## Layout of the repository
@@ -77,8 +77,10 @@ project's sign-off. `build/` holds every result and can be removed at any time.
 - The top's global route leaves 10,571 tracks over capacity on the routed slice's views (3,192 with
   the stand-in whose `q_` pins stood at the channel end); the spine or the slice's `q_` pin order
   must move before detailed routing (`runs/top_real_views.rst`).
-- The slice's mutant check catches 25 of 30 mutants over all modules, one short of its bar
-  (`tb/pending`); the top's passes.
+- Surviving mutants that change nothing the specification defines: at the top a PREADY condition
+  reachable only through an illegal APB setup phase and a stuck spill chip enable; in the slice a
+  clock gate's test enable (static in functional mode) and an earlier pointer-bank read during an
+  evict whose data is the same. One control-logic survivor in the slice's fill ready has no test yet.
 - The mutant flow's elaborated netlist read a variable part-select write at offset 0 in the
   simulator it uses; the tile-state RTL writes that field through a decode instead
   (`runs/bench_first_runs.rst`).
