@@ -20,7 +20,7 @@ detail. No GDS or hand-off view is built yet, and no full sign-off run has been 
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV; hold at FF. Figures name the run in `runs/` that made
 them, and the runs table there gives each run's commit; "CI" is the clean-checkout CI run of commit
-fe07573 (13 min 18 s).
+6855c90 (12 min 52 s, exit 0).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
