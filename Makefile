@@ -4,6 +4,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
+-include flow/top_route.mk
+-include flow/checks.mk
+-include flow/timing.mk
+-include tb/tb.mk
 -include murphi/model.mk
 
 SIGNOFF ?= signoff
@@ -28,11 +32,11 @@ lock:
 	$(SIGNOFF) lock
 
 function-frc_slice: $(VIEW_DIR)/removed.txt
-	$(SIGNOFF) run signoff/frc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/frc_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/function_frc_slice
 
 function-peel_frc: $(VIEW_DIR)/removed.txt
-	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants \
+	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/function_peel_frc
 
 # The placement stage writes its DEF beside the database.
