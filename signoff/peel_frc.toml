@@ -1,13 +1,14 @@
-include = "signoff/peel_frc.limits.toml"
+# The bump plan is generated from the power grid by scripts/bump_plan.py.
+include = ["signoff/peel_frc.limits.toml", "signoff/peel_frc.bumps.toml"]
 design = "designs/peel_frc.json"
 
 [vars]
 slice_views = "build/frc_slice/views"
 
 [files]
-synth = "build/peel_frc/synth.v"
-def = "build/peel_frc/final.def"
-gds = "build/peel_frc/final.gds"
+synth = "build/peel_frc/synth/synth.v"
+def = "build/peel_frc_pd/final.def"
+gds = "build/peel_frc_pd/final.gds"
 
 [[mode]]
 name = "func"
@@ -82,3 +83,41 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+# The APB side and the core side talk through one request/acknowledge handshake; the rest are
+# levels that only change while the block is idle, and the two reset inputs.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.block_enable", "u_apb_regs.request", "u_apb_regs.slice_enable", "u_core_regs.acknowledge", "u_core_regs.core_ready"]
+reason = "request and acknowledge are toggles of the register handshake, enables and ready are levels; each passes two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta"]
+reason = "both edges of the core reset pass two plain flops on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.meta"]
+reason = "both edges of the APB reset pass two plain flops on apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_index", "u_apb_regs.request_write", "u_apb_regs.request_wdata"]
+to = ["u_core_regs.acknowledge_rdata", "u_core_regs.clear_color", "u_core_regs.flush_state"]
+reason = "held by the APB side from the request toggle until the acknowledge returns; the core samples them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.acknowledge_rdata"]
+to = ["u_apb_regs.rdata_q"]
+reason = "held by the core side from the acknowledge toggle until the next request; the APB side samples it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.evt_expand"]
+to = ["u_core_regs.expand_q"]
+reason = "a slice allocates at most one pixel a cycle and ties evt_expand[2:1] low, so its timing view has no arc on them"
