@@ -54,3 +54,33 @@ define simulate
 	$(SIM_TOOL) sim $(2) --top $(1) --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	tail -1 $(3) | grep -x 'BENCH PASS'
 endef
+
+# $(call simulate_netlist,TOP,FILES,LOG)
+# As simulate, for a netlist on the library's cell models with their timing blocks left out; the
+# netlist's registers start unknown.
+define simulate_netlist
+	mkdir -p $(dir $(3))
+	$(SIM_TOOL) sim -nospecify $(2) --top $(1) --seed 1 > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	tail -1 $(3) | grep -x 'BENCH PASS'
+endef
+
+# $(call simulate_broken,TOP,FILES,LOG)
+# Runs a testbench on a deliberately broken design and fails if the testbench passes; the caller
+# checks from LOG that it failed for the intended reason.
+define simulate_broken
+	mkdir -p $(dir $(3))
+	if $(SIM_TOOL) sim $(2) --top $(1) --seed 1 > $(3) 2>&1 && tail -1 $(3) | grep -qx 'BENCH PASS'; then \
+	  echo "$(1) passed on a broken design: $(3)"; exit 1; fi
+endef
+
+# $(call simulate_chains,TOP,FILES,LOG)
+# Runs a shift testbench on a routed netlist with the cells' timing blocks left out, on one thread
+# and for at most SIM_TIMEOUT seconds. The simulator reports the cell models' warnings after the
+# testbench ends, so BENCH PASS is sought anywhere in LOG rather than on its last line.
+SIM_TIMEOUT ?= 1800
+define simulate_chains
+	mkdir -p $(dir $(3))
+	timeout $(SIM_TIMEOUT) $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 2 $(2) --top $(1) --seed 1 \
+	  > $(3) 2>&1 || { grep -v 'warning' $(3) | tail -40; exit 1; }
+	grep -qx 'BENCH PASS' $(3) || { grep -v 'warning' $(3) | tail -40; exit 1; }
+endef
