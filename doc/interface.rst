@@ -540,7 +540,9 @@ Slice links
   receives either one ``rx_cleared`` pulse or 20 beats. After a FILL_SPILL
   it receives the spill beats it asked for. A pointer beat takes 4 write
   cycles and a spill beat 2, and ``rx_ready`` stays low while they are
-  written.
+  written. ``rx_ready`` is low at every other time too, except while a FILL
+  or FILL_SPILL of the slice awaits its response: from the cycle after the
+  request is offered on ``tx_`` until ``rx_cleared`` or the last beat.
 - A slice has at most one FILL or FILL_SPILL outstanding. It never makes
   ``rx_ready`` wait for ``tx_ready``.
 - ``cfg_flush`` is pulsed only while the pool is empty.

@@ -105,3 +105,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+# SLICE-LEVEL BENCH
+# Checks the rx_ ready rule of the slice links at the slice's own ports, where the top's bench
+# cannot drive an unrequested beat.
+[[extra_bench]]
+top = "frc_slice_rx_tb"
+files = ["tb/frc_slice_rx_tb.sv"]
+plusargs = ["+run=1"]
