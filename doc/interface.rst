@@ -465,7 +465,9 @@ Credits
   cycle after the first cycle in which ``l2_link_up`` is high, and for one
   cycle each time a slice takes the beat from the response register. L2 sends
   one beat per credit and holds at most one, because the response register
-  holds one beat. A beat sent without a credit is lost.
+  holds one beat. A beat sent without a credit breaks the protocol, and its
+  outcome is not defined: it is taken when the register happens to be empty
+  and dropped otherwise (an assertion fires in simulation).
 
 Link up
 -------
