@@ -25,7 +25,7 @@ help:
 test: ci
 
 # CONTINUOUS INTEGRATION
-ci: lock unit function-frc_slice function-peel_frc place-frc_slice check-stage-frc_slice \
+ci: lock unit reset-x reset-x-selftest function-frc_slice function-peel_frc place-frc_slice check-stage-frc_slice \
     check-floorplan-frc_slice equivalence-frc_slice early-frc_slice early-peel_frc
 
 lock:
