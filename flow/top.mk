@@ -9,6 +9,7 @@ TOP_COMMON := flow/common/read_view.tcl flow/common/rc.tcl flow/peel_frc/setup.t
 
 floorplan-peel_frc: $(TOP_LAYOUT)/2_floorplan.odb
 pdn-peel_frc: $(TOP_LAYOUT)/3_pdn.odb
+scan-peel_frc: $(TOP_LAYOUT)/4_scan.odb
 place-peel_frc: $(TOP_LAYOUT)/5_place.odb
 groute-peel_frc: $(TOP_LAYOUT)/5_groute.odb
 picture-peel_frc: $(TOP_LAYOUT)/peel_frc.png
@@ -21,7 +22,12 @@ $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/3_pdn.sha,$(TOP_LAYOUT)/2_floor
 $(TOP_LAYOUT)/3_pdn.odb: $(TOP_LAYOUT)/stamps/3_pdn.sha
 	$(call layout,flow/peel_frc/pdn.tcl,$(TOP_LAYOUT)/logs/3_pdn.log,$(TOP_ENV))
 
-$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/5_place.sha,$(TOP_LAYOUT)/3_pdn.odb flow/peel_frc/place.tcl $(TOP_COMMON)))
+# Scan flops and chains stitched by location after a first global placement.
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/4_scan.sha,$(TOP_LAYOUT)/3_pdn.odb flow/peel_frc/scan.tcl $(TOP_COMMON)))
+$(TOP_LAYOUT)/4_scan.odb: $(TOP_LAYOUT)/stamps/4_scan.sha
+	$(call layout,flow/peel_frc/scan.tcl,$(TOP_LAYOUT)/logs/4_scan.log,$(TOP_ENV))
+
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/5_place.sha,$(TOP_LAYOUT)/4_scan.odb flow/peel_frc/place.tcl $(TOP_COMMON)))
 $(TOP_LAYOUT)/5_place.odb: $(TOP_LAYOUT)/stamps/5_place.sha
 	$(call layout,flow/peel_frc/place.tcl,$(TOP_LAYOUT)/logs/5_place.log,$(TOP_ENV))
 
@@ -44,4 +50,4 @@ check-floorplan-peel_frc: $(TOP_LAYOUT)/2_floorplan.odb $(TOP_LAYOUT)/5_place.od
 	  $(TOP_ENV) CHECK_STAGE=placed CHECK_DB=$(TOP_LAYOUT)/5_place.odb)
 	grep -h '^ok\|^FAIL\|^info\|^check_top_floorplan' $(TOP_LAYOUT)/logs/check_placed.log
 
-.PHONY: floorplan-peel_frc pdn-peel_frc place-peel_frc groute-peel_frc picture-peel_frc check-floorplan-peel_frc
+.PHONY: floorplan-peel_frc pdn-peel_frc scan-peel_frc place-peel_frc groute-peel_frc picture-peel_frc check-floorplan-peel_frc

@@ -1,4 +1,4 @@
-# Holds a top-level database to the floorplan targets. Run in the layout tool with
+# Holds a top-level database to the floorplan and scan targets. Run in the layout tool with
 #   CHECK_DB=<stage .odb> CHECK_STAGE=floorplan|placed
 # Every failed rule prints a FAIL line; the run ends with exit 1 on any failure, and with
 # exit 2 when it cannot check at all.
@@ -445,6 +445,118 @@ if {$stage eq "placed"} {
     fail "check_placement: $message"
   } else {
     pass "placement: $cells cells placed and legal, none over a slice, in the channel or in a port row"
+  }
+}
+
+# SCAN CHAINS
+# Each top chain runs from scan_in[i] to scan_out[i] through scan flops of one clock, SI from the
+# QN before it through buffers and inverters alone, and ends on no synchronizer's first stage.
+if {$stage eq "placed"} {
+  set chain_limit 400
+  proc through_buffers {net} {
+    set pins {}
+    set queue [list $net]
+    for {set hops 0} {[llength $queue] > 0 && $hops < 256} {incr hops} {
+      set queue [lassign $queue current]
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend pins port:[$bterm getName]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend pins $inst
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    return $pins
+  }
+  proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set hops 0} {$net ne "NULL" && $hops < 16} {incr hops} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          foreach pin {CLK A} {
+            set input [[$iterm getInst] findITerm $pin]
+            if {$input ne "NULL"} {
+              set next [$input getNet]
+              break
+            }
+          }
+        }
+      }
+      set net $next
+    }
+    return ""
+  }
+  set scan_faults 0
+  set chained 0
+  set lengths {}
+  set top_chains [lsort -dictionary [lmap name [dict get $scan_ports top] {
+    expr {[string match scan_in* $name] ? $name : [continue]}}]]
+  foreach port $top_chains {
+    regexp {\[(\d+)\]} $port -> index
+    set net [[$block findBTerm $port] getNet]
+    set members {}
+    set end ""
+    while {$net ne "NULL" && [llength $members] <= $chain_limit} {
+      set next [through_buffers $net]
+      if {[llength $next] != 1} {
+        set end "[llength $next] scan loads after [llength $members] flops"
+        break
+      }
+      set next [lindex $next 0]
+      if {[string match port:* $next]} {
+        set end $next
+        break
+      }
+      lappend members $next
+      set net [[$next findITerm QN] getNet]
+    }
+    set clocks [lsort -unique [lmap inst $members {clock_source $inst}]]
+    if {$end ne "port:scan_out\[$index\]"} {
+      fail "scan chain $index from $port ends at '$end'"
+      incr scan_faults
+    } elseif {[llength $members] == 0 || [llength $members] > $chain_limit} {
+      fail "scan chain $index holds [llength $members] flops, limit $chain_limit"
+      incr scan_faults
+    } elseif {[llength $clocks] != 1 || [lindex $clocks 0] eq ""} {
+      fail "scan chain $index mixes clocks: $clocks"
+      incr scan_faults
+    } elseif {[string match *_sync.meta* [[lindex $members end] getName]]} {
+      fail "scan chain $index ends on the synchronizer stage [[lindex $members end] getName]"
+      incr scan_faults
+    }
+    incr chained [llength $members]
+    lappend lengths [llength $members]
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {[llength $top_chains] == 0} {
+    fail "no top scan chain"
+  } elseif {$chained != $flops} {
+    fail "$chained of the top's $flops flops are on a chain"
+  } elseif {$scan_faults == 0} {
+    pass "scan: [llength $top_chains] top chains hold all $flops flops, longest [tcl::mathfunc::max {*}$lengths], one clock each"
   }
 }
 

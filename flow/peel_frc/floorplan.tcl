@@ -19,9 +19,10 @@ proc snap_up {value step} {
 set channel 10.584
 set port_row 5.4
 
-# The spine height is set by the east-west traffic at global route; SPINE_HEIGHT overrides it for
-# sizing runs and is rounded to whole rows.
-set spine 102.6
+# The spine height is set by the east-west traffic at global route: about 4,300 nets cross the
+# middle of the die, and the router keeps them in the spine rather than on M6 over the slices.
+# SPINE_HEIGHT overrides it for sizing runs and is rounded to whole rows.
+set spine 140.4
 if {[info exists ::env(SPINE_HEIGHT)] && $::env(SPINE_HEIGHT) ne ""} {
   set spine $::env(SPINE_HEIGHT)
 }

@@ -1,6 +1,6 @@
 source flow/peel_frc/setup.tcl
 source flow/peel_frc/reports.tcl
-load_stage $build/3_pdn.odb
+load_stage $build/4_scan.odb
 
 # ROUTING LAYERS
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -14,13 +14,7 @@ set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 
 # GLOBAL PLACEMENT
-# The spine holds the top's logic at low cell density, so the target is set for room to route
-# rather than for short wires; the east-west traffic, not the cell area, sets the spine's height.
-set density 0.55
-if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
-  set density $::env(PLACE_DENSITY)
-}
-global_placement -timing_driven -routability_driven -density $density
+global_placement -timing_driven -routability_driven -density [place_density]
 
 # REPAIR
 estimate_parasitics -placement

@@ -26,6 +26,18 @@ file mkdir $build/reports
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# PLACEMENT DENSITY
+# The spine holds the top's logic at low cell density, so the target is set for room to route
+# rather than for short wires; the east-west traffic, not the cell area, sets the spine's height.
+# At 0.55 the pool's selects packed around the middle of the die, and setup at the first global
+# route was 20 ps worse.
+proc place_density {} {
+  if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+    return $::env(PLACE_DENSITY)
+  }
+  return 0.40
+}
+
 # The common loader takes no hardened block, so its steps are repeated here with the slice's views
 # read between the kit's and the design.
 proc load_stage {stage_in} {
