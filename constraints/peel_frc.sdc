@@ -102,11 +102,27 @@ if {$mode eq "func"} {
   set test_control [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_outside -max 100 $test_control
   set_input_delay {*}$core_outside -min 0 $test_control
-  set scan_chain_in [get_ports {scan_in[*]}]
-  set_input_delay {*}$core_outside -max 555 $scan_chain_in
-  set_input_delay {*}$core_outside -min 0 $scan_chain_in
-  set_output_delay {*}$core_outside -max 555 [get_ports {scan_out[*]}]
-  set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+  # The last top chain holds the APB flops alone, so its ports are timed on apb_clk.
+  set core_chain_in {}
+  foreach chain [get_ports {scan_in[*]}] {
+    if {[get_name $chain] ne {scan_in[29]}} {
+      lappend core_chain_in $chain
+    }
+  }
+  set core_chain_out {}
+  foreach chain [get_ports {scan_out[*]}] {
+    if {[get_name $chain] ne {scan_out[29]}} {
+      lappend core_chain_out $chain
+    }
+  }
+  set_input_delay {*}$core_outside -max 555 $core_chain_in
+  set_input_delay {*}$core_outside -min 0 $core_chain_in
+  set_output_delay {*}$core_outside -max 555 $core_chain_out
+  set_output_delay {*}$core_outside -min 0 $core_chain_out
+  set_input_delay {*}$apb_outside -max 555 [get_ports {scan_in[29]}]
+  set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[29]}]
+  set_output_delay {*}$apb_outside -max 555 [get_ports {scan_out[29]}]
+  set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[29]}]
 
   # RAW RESETS
   # rst_n and presetn are asynchronous; both edges pass a two-flop synchronizer, so they are bounded
