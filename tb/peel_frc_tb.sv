@@ -1128,6 +1128,191 @@ module peel_frc_tb;
     flush_and_check("spill reserve owner");
   endtask
 
+  // Request log as text, with the tiles named as in the case below
+  string tile_name [int];
+
+  function automatic string request_text(logic [1:0] kind, int tile, int count);
+    string kind_text = kind == KIND_EVICT ? "EVICT" : kind == KIND_FILL ? "FILL" : kind == KIND_FILL_SPILL ? "FILL_SPILL" : "?";
+    string tile_text = tile_name.exists(tile) ? tile_name[tile] : $sformatf("%0d", tile);
+    return kind == KIND_FILL ? $sformatf(" %s %s", kind_text, tile_text) : $sformatf(" %s %s %0d", kind_text, tile_text, count);
+  endfunction
+
+  // Requests of one slice after mark; an EVICT shows its spill beats, a FILL_SPILL the beats it asked for.
+  function automatic string log_sequence(int mark, int slice);
+    string text = "";
+    for (int i = mark; i < l2.log.size(); i++)
+      if (l2.log[i].slice == slice) text = {text, request_text(l2.log[i].kind, l2.log[i].tile, l2.log[i].count)};
+    return text;
+  endfunction
+
+  task automatic expect_sequence(string step, int mark, int slice, string expected);
+    string seen = log_sequence(mark, slice);
+    if (seen != expected)
+      fail($sformatf("lone quad case, %s, slice %0d: requests%s, expected%s", step, slice, seen, expected));
+  endtask
+
+  // The tile's EVICT packet in L2 must hold every quad the tile has been given.
+  task automatic expect_stored_whole(string step, int tile);
+    if (!l2.stored.exists(tile))
+      fail($sformatf("lone quad case, %s: L2 holds no packet of tile %s", step, tile_name[tile]));
+    else if (l2.stored[tile].index != reference.count(tile))
+      fail($sformatf("lone quad case, %s: the EVICT packet of tile %s holds its first %0d quads of %0d", step,
+                     tile_name[tile], l2.stored[tile].index, reference.count(tile)));
+  endtask
+
+  task automatic expect_stall_rise(string step, logic [APB_DATA_W-1:0] earlier, int expected,
+                                   output logic [APB_DATA_W-1:0] later);
+    apb_read_ok(SPILL_STALLS, later, "SPILL_STALLS");
+    if (later - earlier != expected)
+      fail($sformatf("lone quad case, %s: SPILL_STALLS rose by %0d, expected %0d", step, later - earlier, expected));
+  endtask
+
+  // In every slice D, C and B own a spill row each and A owns 61, so no row is free. A's next quad expands its
+  // last three pixels and follows right behind the quad that took the last rows. The reserve must wait for that
+  // quad to finish, evict C, B and D in LRU order (not slot order) while no request credit is granted, and then
+  // let the quad proceed. A quad of N then evicts A through the reserve. The fills that bring B, D, C and A back
+  // are checked through the packets that evict them again. Last, a clean A is dropped by the reserve without
+  // traffic.
+  task automatic case_lone_quad();
+    int n [SLICE_COUNT];
+    int d [SLICE_COUNT];
+    int c [SLICE_COUNT];
+    int b [SLICE_COUNT];
+    int a [SLICE_COUNT];
+    int mark;
+    longint start;
+    longint beats;
+    longint stalled_at;
+    longint stalled_beats;
+    longint busy_polls;
+    logic [APB_DATA_W-1:0] stalls [7];
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      n[s] = tile_of(s, 900);
+      d[s] = tile_of(s, 901);
+      c[s] = tile_of(s, 902);
+      b[s] = tile_of(s, 903);
+      a[s] = tile_of(s, 904);
+      tile_name[n[s]] = "N";
+      tile_name[d[s]] = "D";
+      tile_name[c[s]] = "C";
+      tile_name[b[s]] = "B";
+      tile_name[a[s]] = "A";
+    end
+    apb_read_ok(SPILL_STALLS, stalls[0], "SPILL_STALLS");
+
+    // Slots N, D, C, B, A; LRU order N, C, B, D, A; A at 57 rows and 4 free
+    mark = log_mark();
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      frc_export_link link = link_of(s);
+      send(link, plain_quad(n[s], 0, 2));
+      send(link, mixed_quad(d[s], 0, 4'b0001));
+      send(link, mixed_quad(c[s], 0, 4'b0010));
+      send(link, mixed_quad(b[s], 0, 4'b0100));
+      send(link, plain_quad(d[s], 3, 2));
+      for (int q = 0; q < 14; q++) send(link, noisy_quad(a[s], q));
+      send(link, mixed_quad(a[s], 14, 4'b0001));
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICE_COUNT; s++) expect_sequence("while building 60 owned rows", mark, s, "");
+
+    // Quad 15 takes the last four rows; the lone quad follows it at once, with no request credit granted
+    mark = log_mark();
+    beats = l2.total_request_beats;
+    l2.credit_percent = 0;
+    start = cycle;
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      send(link_of(s), noisy_quad(a[s], 15));
+      send(link_of(s), noisy_quad(a[s], 14));
+    end
+    while (!(l2.credits_out == 0 && cycle - l2.last_activity > 200) && cycle - start < 5000) @(posedge clk);
+    stalled_at = cycle;
+    stalled_beats = l2.total_request_beats - beats;
+    if (stalled_beats >= SLICE_COUNT * 3 * (FRAG_BEATS + PTR_BEATS + 1))
+      fail("lone quad case: every reserve eviction finished before the request credits ran out");
+    wait_cycles(200);
+    l2.credit_percent = 100;
+    wait_quiet();
+    note($sformatf("lone quad case: with credits withheld the link stopped after %0d request beats, %0d cycles after the quads were offered; reserve evictions done after %0d cycles",
+                   stalled_beats, stalled_at - start, l2.last_activity - start));
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      expect_sequence("lone quad of A at 61 rows", mark, s, {request_text(KIND_EVICT, c[s], 1),
+                      request_text(KIND_EVICT, b[s], 1), request_text(KIND_EVICT, d[s], 1)});
+      expect_stored_whole("after the reserve evictions", c[s]);
+      expect_stored_whole("after the reserve evictions", b[s]);
+      expect_stored_whole("after the reserve evictions", d[s]);
+    end
+    if (l2.total_request_beats - beats != SLICE_COUNT * 3 * (FRAG_BEATS + PTR_BEATS + 1))
+      fail($sformatf("lone quad case: %0d request beats for the reserve evictions, expected %0d",
+                     l2.total_request_beats - beats, SLICE_COUNT * 3 * (FRAG_BEATS + PTR_BEATS + 1)));
+    expect_stall_rise("lone quad of A at 61 rows", stalls[0], 3 * SLICE_COUNT, stalls[1]);
+
+    // A now owns all 64 rows. A quad of N must evict A through the reserve, with all of A's spill rows.
+    mark = log_mark();
+    start = cycle;
+    for (int s = 0; s < SLICE_COUNT; s++) send(link_of(s), solid_quad(n[s], 0, 32'h5A5A_0000 + s, 32'h00FF_00FF));
+    wait_quiet();
+    note($sformatf("lone quad case: eviction of A for a quad of N done %0d cycles after the quad was offered",
+                   l2.last_activity - start));
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      expect_sequence("quad of N with A at 64 rows", mark, s, request_text(KIND_EVICT, a[s], SPILL_ROWS / 2));
+      expect_stored_whole("after A's eviction", a[s]);
+    end
+    expect_stall_rise("quad of N with A at 64 rows", stalls[1], SLICE_COUNT, stalls[2]);
+
+    // B, D and C come back with half their samples rewritten, B is touched again: LRU order D, C, B
+    mark = log_mark();
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      frc_export_link link = link_of(s);
+      send(link, solid_quad(b[s], 0, 32'hB0B0_0000 + s, 32'h0F0F_0F0F));
+      send(link, solid_quad(d[s], 0, 32'hD0D0_0000 + s, 32'hF0F0_F0F0));
+      send(link, solid_quad(c[s], 0, 32'hC0C0_0000 + s, 32'h3C3C_3C3C));
+      send(link, solid_quad(b[s], 0, 32'hB1B1_0000 + s, 32'hC3C3_C3C3));
+    end
+    wait_quiet();
+    for (int s = 0; s < SLICE_COUNT; s++)
+      expect_sequence("fills of B, D and C", mark, s, {request_text(KIND_FILL, b[s], 0), request_text(KIND_FILL_SPILL, b[s], 1),
+                      request_text(KIND_FILL, d[s], 0), request_text(KIND_FILL_SPILL, d[s], 1),
+                      request_text(KIND_FILL, c[s], 0), request_text(KIND_FILL_SPILL, c[s], 1)});
+    expect_stall_rise("fills of B, D and C", stalls[2], 0, stalls[3]);
+
+    // A's fill needs all 64 rows: D, C and B are evicted for room, not by the reserve
+    mark = log_mark();
+    start = cycle;
+    for (int s = 0; s < SLICE_COUNT; s++) send(link_of(s), solid_quad(a[s], 15, 32'hA0A0_0000 + s, 32'h6666_6666));
+    wait_quiet();
+    note($sformatf("lone quad case: fill of A with 64 expanded pixels done %0d cycles after the quad was offered",
+                   l2.last_activity - start));
+    for (int s = 0; s < SLICE_COUNT; s++) begin
+      expect_sequence("fill of A", mark, s, {request_text(KIND_FILL, a[s], 0), request_text(KIND_EVICT, d[s], 1),
+                      request_text(KIND_EVICT, c[s], 1), request_text(KIND_EVICT, b[s], 1),
+                      request_text(KIND_FILL_SPILL, a[s], SPILL_ROWS / 2)});
+      expect_stored_whole("after the fill of A", d[s]);
+      expect_stored_whole("after the fill of A", c[s]);
+      expect_stored_whole("after the fill of A", b[s]);
+    end
+    expect_stall_rise("fill of A", stalls[3], 0, stalls[4]);
+
+    // After a flush A is clean: the reserve drops it without traffic, and its fill returns the flushed packet
+    wait_quiet();
+    flush(busy_polls);
+    wait_quiet();
+    for (int s = 0; s < SLICE_COUNT; s++) expect_stored_whole("after the flush", a[s]);
+    mark = log_mark();
+    for (int s = 0; s < SLICE_COUNT; s++) send(link_of(s), solid_quad(n[s], 0, 32'h5B5B_0000 + s, 32'hFF00_FF00));
+    wait_quiet();
+    for (int s = 0; s < SLICE_COUNT; s++) expect_sequence("quad of N with a clean A at 64 rows", mark, s, "");
+    expect_stall_rise("quad of N with a clean A at 64 rows", stalls[4], SLICE_COUNT, stalls[5]);
+    mark = log_mark();
+    for (int s = 0; s < SLICE_COUNT; s++) send(link_of(s), solid_quad(a[s], 0, 32'hA1A1_0000 + s, 32'h8181_8181));
+    wait_quiet();
+    for (int s = 0; s < SLICE_COUNT; s++)
+      expect_sequence("fill of the clean A", mark, s, {request_text(KIND_FILL, a[s], 0),
+                      request_text(KIND_FILL_SPILL, a[s], SPILL_ROWS / 2)});
+    expect_stall_rise("fill of the clean A", stalls[5], 0, stalls[6]);
+    flush_and_check("lone quad of a tile with 61 rows");
+    tile_name.delete();
+  endtask
+
   task automatic test_directed();
     start_block(0);
     case_order();
@@ -1147,6 +1332,8 @@ module peel_frc_tb;
     case_lru_victim();
     restart_core();
     case_reserve_owner();
+    restart_core();
+    case_lone_quad();
   endtask
 
   // CORE RESET
