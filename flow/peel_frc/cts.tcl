@@ -1,0 +1,136 @@
+set corners {SS FF}
+source flow/peel_frc/setup.tcl
+source flow/peel_frc/reports.tcl
+load_stage $build/5_place.odb
+set reports $build/reports
+
+# CLOCK REPORT
+# Arrival at each slice's clock pin against the mean arrival at the top's own registers; the
+# slice adds its own insertion delay behind the pin.
+proc report_slice_clocks {path} {
+  set chan [open $path w]
+  foreach corner $::corners {
+    puts $chan "corner $corner: core_clk mean register arrival [format %.1f [mean_clock_arrival core_clk $corner]]"
+    foreach slice {0 1 2 3} {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 1 [get_pins u_slice$slice/clk]]
+      puts $chan "u_slice$slice/clk: [string trim $text]"
+    }
+  }
+  close $chan
+  report_clock_latency -include_internal_latency -digits 1 >> $path
+  report_clock_skew -include_internal_latency -digits 1 >> $path
+  report_clock_skew -hold -include_internal_latency -digits 1 >> $path
+  puts [exec cat $path]
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# TILE-STATE BANKS OFF THE TREE
+# The tree builder would give the banks a macro tree of their own, clocked well ahead of the flops
+# around them, so their clock pins are taken off until the register tree stands.
+set bank_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    set pin [$inst findITerm clk]
+    lappend bank_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# CLOCK ROOT
+# The clk port sits in the south channel; the root buffer stands at the centre of the spine, the
+# same way from all four slice clock pins, and the tree grows from there.
+set die [[ord::get_db_block] getDieArea]
+set spine_centre [list [expr {[ord::dbu_to_microns [$die xMax]] / 2}] [expr {[ord::dbu_to_microns [$die yMax]] / 2}]]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_R -net clk -location $spine_centre \
+  -buffer_name clock_root -net_name clock_root
+set_dont_touch [get_cells clock_root*]
+
+# CLOCK TREE
+# The slices are sinks whose own insertion delay comes from the max_clock_tree_path and
+# min_clock_tree_path arcs of their timing views, so the tree reaches their clock pins that much
+# earlier than the top's flops. Skew is bounded, because port budgets count from the mean arrival.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -max_skew 30
+unset_dont_touch [get_cells clock_root*]
+
+# TILE-STATE BANKS ON THE REGISTER TREE
+# Each bank's clock pin joins the leaf net of the flop nearest to it. The tile-state logic that
+# drives the banks sits at the centre of the spine, too far for its leaves to reach them.
+foreach pin $bank_clock_pins {
+  set bank [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set nearest ""
+  set best 1e30
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  set leaf [[$nearest findITerm CLK] getNet]
+  $pin connect $leaf
+  puts "bank [$bank getName]: clock on [$leaf getName] with [$nearest getName], [ord::dbu_to_microns $best] um away"
+}
+
+# TIMING AFTER THE TREE
+# Port budgets now count from the mean arrival at the registers. Paths into the slices get 6 ps
+# more hold uncertainty than the rest: flat timing reads hold inside a block a few ps worse than
+# its view, and the views will be written again.
+set ::clock_tree_built 1
+read_sdc constraints/$design.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold 14 [get_pins u_slice*/clk]
+estimate_parasitics -placement
+report_slice_clocks $reports/6_cts_tree.rpt
+
+# SCAN CLOCK BALANCE
+# In shift mode pclk and clk carry the one scan clock, and the APB tree is about 500 ps shorter
+# than the core tree, so the APB-to-core paths would miss hold by that much. Buffers at the pclk
+# port delay the APB tree to the core tree's mean arrival. In functional mode the two clocks are
+# asynchronous and their crossings are bounded without clock latency, so the delay costs nothing.
+set pclk_box [[[ord::get_db_block] findBTerm pclk] getBBox]
+set pclk_location [list [ord::dbu_to_microns [$pclk_box xMin]] [ord::dbu_to_microns [$pclk_box yMin]]]
+set core_mean [mean_clock_arrival core_clk SS]
+set balance_count 0
+set balance_gap [expr {$core_mean - [mean_clock_arrival apb_clk SS]}]
+while {$balance_gap > 10 && $balance_count < 80} {
+  incr balance_count
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net pclk -location $pclk_location \
+    -buffer_name apb_balance_$balance_count -net_name apb_balance_$balance_count
+  estimate_parasitics -placement
+  set balance_gap [expr {$core_mean - [mean_clock_arrival apb_clk SS]}]
+}
+puts "scan clock balance: $balance_count buffers at pclk, core_clk mean arrival [format %.1f $balance_gap] ps after apb_clk at SS"
+report_slice_clocks $reports/6_cts_balance.rpt
+
+# REPAIR
+repair_timing -setup
+set cells_before_hold [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin 6
+puts "hold repair: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}] cells added"
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_slice_clocks $reports/6_cts_clock.rpt
+report_worst_slack -max -digits 1 > $reports/6_cts_slack.rpt
+report_tns -digits 1 >> $reports/6_cts_slack.rpt
+report_worst_slack -min -digits 1 >> $reports/6_cts_slack.rpt
+report_tns -min -digits 1 >> $reports/6_cts_slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/6_cts_slack.rpt
+report_design_area >> $reports/6_cts_slack.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_cts_paths.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/6_cts_hold.rpt
+report_east_west $reports/6_cts_east_west.rpt
+
+save_stage 6_cts
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/6_cts.v

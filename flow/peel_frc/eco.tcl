@@ -1,0 +1,143 @@
+set corners {SS FF}
+set ::clock_tree_built 1
+source flow/peel_frc/setup.tcl
+source flow/peel_frc/reports.tcl
+load_stage $build/7_route.odb
+set_propagated_clock [all_clocks]
+set reports $build/reports
+set block [ord::get_db_block]
+set_clock_uncertainty -hold 14 [get_pins u_slice*/clk]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PARASITICS
+# The route stage's extraction, read into each corner. Extracting here would drop the router's
+# patches from the database before it is written.
+foreach corner $corners {
+  read_spef -corner $corner $build/7_route.spef
+}
+
+proc violations {} {
+  return [dict create \
+    setup [expr {[worst_slack -max] < 0}] \
+    hold [expr {[worst_slack -min] < 0}] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+
+proc report_eco {path} {
+  report_worst_slack -max -digits 1 > $path
+  report_tns -digits 1 >> $path
+  report_worst_slack -min -digits 1 >> $path
+  report_tns -min -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+}
+
+report_eco $reports/8_eco_before.rpt
+set found [violations]
+puts "eco: before the round $found"
+set failing [expr {[dict get $found setup] || [dict get $found hold] || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}]
+
+# With nothing failing the routed database is written unchanged.
+if {$failing} {
+  # CELLS AND NETS BEFORE THE ROUND
+  remove_fillers
+  global_route -start_incremental
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  set pin_counts [dict create]
+  foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  }
+
+  # REPAIR
+  # Pins are not swapped and cones are not rebuilt, so that a net keeps its pins unless a cell on it
+  # is added, removed, resized or moved; those nets are found below by their pins and cells. Setup
+  # is repaired with 10 ps in hand, and again after hold, because the hold buffers and the new
+  # wires take a few ps that the estimate of the new nets does not show (one round of run
+  # top-route-b5 ended at -1.1 ps without it).
+  repair_design
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+  set cells_before_hold [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 6 -skip_pin_swap
+  puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before_hold}] cells"
+  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+
+  # PLACEMENT OF NEW AND RESIZED CELLS
+  # Unchanged cells are locked, so that only the new and resized ones move, then freed again.
+  set changed [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [dict size $changed] new or resized cells"
+
+  # TOUCHED NETS
+  # Nets of new, resized or moved cells, and nets whose pin count changed (buffers taken out or
+  # put in), lose their wires and are routed again.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] && ![dict exists $changed $name]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {![$net isSpecial] && (![dict exists $pin_counts $name] || [dict get $pin_counts $name] != $count)} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+
+  # ROUTE
+  global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt -allow_congestion
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/8_eco_drc.rpt
+
+  # FILL
+  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  check_placement
+}
+
+save_stage 8_eco
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $build/8_eco.v
+
+# REPORTS
+if {$failing} {
+  extract_parasitics -ext_model_file $view/rcx_patterns.rules
+  write_spef $build/8_eco.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build/8_eco.spef
+  }
+}
+report_eco $reports/8_eco_after.rpt
+puts "eco: after the round [violations]"

@@ -1,0 +1,40 @@
+# TOP CLOCK TREE, ROUTING AND FINISH
+# The stages after the top's placement, each from the database of the one before. The finish merges
+# the slice's final layout into the top's GDS, so it waits for that and for the slice's views.
+TOP_SLICE_GDS ?= $(SLICE_BUILD)/final.gds
+TOP_ROUTE_COMMON := flow/common/read_view.tcl flow/common/rc.tcl flow/peel_frc/setup.tcl flow/peel_frc/reports.tcl \
+                    constraints/peel_frc.sdc $(VIEW_DIR)/removed.txt $(TOP_SLICE_VIEW)/frc_slice.lef \
+                    $(foreach corner,SS TT FF,$(TOP_SLICE_VIEW)/frc_slice_$(corner).lib)
+
+cts-peel_frc: $(TOP_LAYOUT)/6_cts.odb
+route-peel_frc: $(TOP_LAYOUT)/7_route.odb
+eco-peel_frc: $(TOP_LAYOUT)/8_eco.odb
+final-peel_frc: $(TOP_LAYOUT)/final.gds
+
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/6_cts.sha,$(TOP_LAYOUT)/5_place.odb flow/peel_frc/cts.tcl $(TOP_ROUTE_COMMON)))
+$(TOP_LAYOUT)/6_cts.odb: $(TOP_LAYOUT)/stamps/6_cts.sha
+	$(call layout,flow/peel_frc/cts.tcl,$(TOP_LAYOUT)/logs/6_cts.log,$(TOP_ENV))
+
+# The route stage also writes the extraction that the ECO stage times with.
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/7_route.sha,$(TOP_LAYOUT)/6_cts.odb flow/peel_frc/route.tcl $(TOP_ROUTE_COMMON)))
+$(TOP_LAYOUT)/7_route.odb: $(TOP_LAYOUT)/stamps/7_route.sha
+	$(call layout,flow/peel_frc/route.tcl,$(TOP_LAYOUT)/logs/7_route.log,$(TOP_ENV))
+
+$(TOP_LAYOUT)/7_route.spef: $(TOP_LAYOUT)/7_route.odb ;
+
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/8_eco.sha,\
+  $(TOP_LAYOUT)/7_route.odb $(TOP_LAYOUT)/7_route.spef flow/peel_frc/eco.tcl $(TOP_ROUTE_COMMON)))
+$(TOP_LAYOUT)/8_eco.odb: $(TOP_LAYOUT)/stamps/8_eco.sha
+	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco.log,$(TOP_ENV))
+
+# Fill, the final database, DEF and netlist, one SPEF a corner, and the GDS with the slice's layout.
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/final.sha,\
+  $(TOP_LAYOUT)/8_eco.odb flow/peel_frc/final.tcl scripts/stream_gds.py $(TOP_SLICE_GDS) $(TOP_ROUTE_COMMON)))
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/stamps/final.sha
+	$(call layout,flow/peel_frc/final.tcl,$(TOP_LAYOUT)/logs/final.log,$(TOP_ENV) SLICE_GDS=$(TOP_SLICE_GDS))
+	grep -h '^stream_gds' $(TOP_LAYOUT)/logs/final.log
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v \
+  $(foreach corner,SS TT FF,$(TOP_LAYOUT)/spef/peel_frc_$(corner).spef): $(TOP_LAYOUT)/final.gds ;
+
+.PHONY: cts-peel_frc route-peel_frc eco-peel_frc final-peel_frc
