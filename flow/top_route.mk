@@ -38,3 +38,25 @@ $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v \
   $(foreach corner,SS TT FF,$(TOP_LAYOUT)/spef/peel_frc_$(corner).spef): $(TOP_LAYOUT)/final.gds ;
 
 .PHONY: cts-peel_frc route-peel_frc eco-peel_frc final-peel_frc
+
+# HAND-OFF VIEWS
+# Abstract and one Liberty view per corner, each corner in a session of its own, then the set that
+# chip integration takes.
+views-peel_frc: $(foreach corner,SS TT FF,$(TOP_LAYOUT)/views/peel_frc_$(corner).lib)
+
+$(TOP_LAYOUT)/views/peel_frc_%.lib: $(TOP_LAYOUT)/final.gds flow/peel_frc/views.tcl $(TOP_ROUTE_COMMON)
+	$(call layout,flow/peel_frc/views.tcl,$(TOP_LAYOUT)/logs/views_$*.log,$(TOP_ENV) VIEW_CORNER=$*)
+
+$(TOP_LAYOUT)/views/peel_frc.lef: $(TOP_LAYOUT)/views/peel_frc_SS.lib ;
+
+TOP_HANDOFF := $(TOP_LAYOUT)/handoff
+
+handoff-peel_frc: views-peel_frc $(TOP_LAYOUT)/views/peel_frc.lef
+	rm -rf $(TOP_HANDOFF)
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_LAYOUT)/views/peel_frc.lef $(foreach corner,SS TT FF,$(TOP_LAYOUT)/views/peel_frc_$(corner).lib) \
+	  $(TOP_LAYOUT)/final.v $(foreach corner,SS TT FF,$(TOP_LAYOUT)/spef/peel_frc_$(corner).spef) \
+	  $(TOP_LAYOUT)/final.gds constraints/peel_frc.sdc $(TOP_HANDOFF)/
+	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
+
+.PHONY: views-peel_frc handoff-peel_frc
