@@ -1,6 +1,8 @@
 # The bump plan is generated from the power grid by scripts/bump_plan.py.
 include = ["signoff/peel_frc.limits.toml", "signoff/peel_frc.bumps.toml"]
 design = "designs/peel_frc.json"
+# The top is read flat with its four slices, about four times the slice alone.
+patience = 3
 
 [vars]
 slice_views = "build/frc_slice/views"
