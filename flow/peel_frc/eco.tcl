@@ -1,19 +1,41 @@
+# MODE
+# The first round repairs the functional mode on the routed database. A second round repairs hold
+# in shift mode, where clk and pclk carry the one scan clock and paths between the core and APB
+# registers meet on one clock; the functional mode bounds those paths without a hold check.
+set eco_mode func
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
+  set eco_mode $::env(ECO_MODE)
+}
+set ::env(SIGNOFF_MODE) $eco_mode
+if {$eco_mode eq "func"} {
+  set eco_in 7_route
+  set eco_out 8_eco
+} else {
+  set eco_in 8_eco
+  set eco_out 8_eco_$eco_mode
+}
+
 set corners {SS FF}
 set ::clock_tree_built 1
 source flow/peel_frc/setup.tcl
 source flow/peel_frc/reports.tcl
-load_stage $build/7_route.odb
+load_stage $build/$eco_in.odb
 set_propagated_clock [all_clocks]
 set reports $build/reports
 set block [ord::get_db_block]
 set_clock_uncertainty -hold 14 [get_pins u_slice*/clk]
+# Shift mode holds the test controls as sign-off does; free, their tree would be padded for hold
+# paths that exist in neither mode.
+if {$eco_mode eq "shift"} {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
 # The route stage's extraction, read into each corner. Extracting here would drop the router's
 # patches from the database before it is written.
 foreach corner $corners {
-  read_spef -corner $corner $build/7_route.spef
+  read_spef -corner $corner $build/$eco_in.spef
 }
 
 proc violations {} {
@@ -32,9 +54,9 @@ proc report_eco {path} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 }
 
-report_eco $reports/8_eco_before.rpt
+report_eco $reports/${eco_out}_before.rpt
 set found [violations]
-puts "eco: before the round $found"
+puts "eco: $eco_mode mode, before the round $found"
 set failing [expr {[dict get $found setup] || [dict get $found hold] || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}]
 
 # With nothing failing the routed database is written unchanged.
@@ -117,8 +139,8 @@ if {$failing} {
   puts "eco: [dict size $touched] nets routed again"
 
   # ROUTE
-  global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt -allow_congestion
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/8_eco_drc.rpt
+  global_route -end_incremental -congestion_report_file $reports/${eco_out}_congestion.rpt -allow_congestion
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/${eco_out}_drc.rpt
 
   # FILL
   filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -127,17 +149,20 @@ if {$failing} {
   check_placement
 }
 
-save_stage 8_eco
+save_stage $eco_out
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L
-  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $build/8_eco.v
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $build/$eco_out.v
 
 # REPORTS
+# The extraction is written in every case, since the next round reads it.
 if {$failing} {
   extract_parasitics -ext_model_file $view/rcx_patterns.rules
-  write_spef $build/8_eco.spef
+  write_spef $build/$eco_out.spef
   foreach corner $corners {
-    read_spef -corner $corner $build/8_eco.spef
+    read_spef -corner $corner $build/$eco_out.spef
   }
+} else {
+  file copy -force $build/$eco_in.spef $build/$eco_out.spef
 }
-report_eco $reports/8_eco_after.rpt
+report_eco $reports/${eco_out}_after.rpt
 puts "eco: after the round [violations]"

@@ -1,7 +1,7 @@
 set corners {SS TT FF}
 set ::clock_tree_built 1
 source flow/peel_frc/setup.tcl
-load_stage $build/8_eco.odb
+load_stage $build/8_eco_shift.odb
 set_propagated_clock [all_clocks]
 set reports $build/reports
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -29,6 +29,8 @@ foreach corner $corners {
 }
 
 # REPORTS
+# The test controls are held as sign-off holds them in functional mode.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set chan [open $reports/final_slack.rpt w]
 puts $chan [format "%-6s %10s %10s %10s %10s" corner setup_ps setup_tns hold_ps hold_tns]
 foreach corner $corners {
