@@ -328,8 +328,12 @@ proc next_stops {net} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
+      # Only a block's scan inputs continue a chain; the functional loads of a flop's output can
+      # reach a block's data pins through the same buffers.
       if {[$master isBlock]} {
-        lappend found [list block $inst $pin]
+        if {[string match {scan_in*} $pin]} {
+          lappend found [list block $inst $pin]
+        }
         continue
       }
       if {$pin eq "SI"} {
