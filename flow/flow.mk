@@ -72,7 +72,9 @@ scan-frc_slice: $(SLICE_BUILD)/4_scan.odb
 place-frc_slice: $(SLICE_BUILD)/5_place.odb
 cts-frc_slice: $(SLICE_BUILD)/6_cts.odb
 route-frc_slice: $(SLICE_BUILD)/7_route.odb
-views-frc_slice: $(foreach corner,SS TT FF,$(SLICE_BUILD)/views/frc_slice_$(corner).lib)
+eco-frc_slice: $(SLICE_BUILD)/8_eco.odb
+final-frc_slice: $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.gds
+views-frc_slice: $(foreach corner,SS TT FF,$(SLICE_BUILD)/views/frc_slice_$(corner).lib) $(SLICE_BUILD)/views/frc_slice.lef
 
 $(eval $(call content_stamp,$(SLICE_BUILD)/stamps/2_floorplan.sha,$(SLICE_BUILD)/synth/synth.v flow/frc_slice/floorplan.tcl $(SLICE_COMMON)))
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/stamps/2_floorplan.sha
@@ -98,9 +100,57 @@ $(eval $(call content_stamp,$(SLICE_BUILD)/stamps/7_route.sha,$(SLICE_BUILD)/6_c
 $(SLICE_BUILD)/7_route.odb: $(SLICE_BUILD)/stamps/7_route.sha
 	$(call layout,flow/frc_slice/route.tcl,$(SLICE_BUILD)/logs/7_route.log)
 
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/8_eco.sha,$(SLICE_BUILD)/7_route.odb flow/frc_slice/eco.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/8_eco.odb: $(SLICE_BUILD)/stamps/8_eco.sha
+	$(call layout,flow/frc_slice/eco.tcl,$(SLICE_BUILD)/logs/8_eco.log)
+
+SLICE_CORNERS := SS TT FF
+SLICE_SPEF := $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/spef/frc_slice_$(corner).spef)
+
+$(eval $(call content_stamp,$(SLICE_BUILD)/stamps/final.sha,$(SLICE_BUILD)/8_eco.odb flow/frc_slice/final.tcl $(SLICE_COMMON)))
+$(SLICE_BUILD)/final.odb: $(SLICE_BUILD)/stamps/final.sha
+	$(call layout,flow/frc_slice/final.tcl,$(SLICE_BUILD)/logs/9_final.log)
+
+$(SLICE_BUILD)/final.def $(SLICE_BUILD)/final.v $(SLICE_SPEF): $(SLICE_BUILD)/final.odb ;
+
+# GDS
+# Cells take their layouts from the platform. The memories have none there, so they stay empty
+# cells and sign-off treats them as black boxes.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(VIEW_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(VIEW_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(sort $(wildcard $(VIEW_DIR)/lef/fakeram*.lef))
+
+# $(call stream_gds,DEF,TOP,LOG[,BLOCK_LEFS,BLOCK_GDS]) writes $@
+define stream_gds
+	mkdir -p $(dir $(3))
+	$(GDS_PYTHON) scripts/stream_gds.py --def $(1) --top $(2) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(CELL_LEFS) $(4)) $(addprefix --gds ,$(CELL_GDS) $(5)) --allow-empty 'fakeram.*' \
+	  --out $@ > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	grep -h '^stream_gds' $(3)
+endef
+
+$(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def scripts/stream_gds.py
+	$(call stream_gds,$<,frc_slice,$(SLICE_BUILD)/logs/9_gds.log)
+
+# VIEWS
 # Abstract and one Liberty view per corner, each corner in a session of its own.
-$(SLICE_BUILD)/views/frc_slice_%.lib: $(SLICE_BUILD)/7_route.odb flow/frc_slice/views.tcl $(SLICE_COMMON)
-	$(call layout,flow/frc_slice/views.tcl,$(SLICE_BUILD)/logs/8_views_$*.log,VIEW_CORNER=$*)
+$(SLICE_BUILD)/views/frc_slice_%.lib: $(SLICE_BUILD)/final.odb flow/frc_slice/views.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/views.tcl,$(SLICE_BUILD)/logs/10_views_$*.log,VIEW_CORNER=$*)
+
+$(SLICE_BUILD)/views/frc_slice.lef: $(SLICE_BUILD)/views/frc_slice_SS.lib ;
+
+# HAND-OFF
+SLICE_HANDOFF := $(SLICE_BUILD)/handoff
+
+handoff-frc_slice: views-frc_slice $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_SPEF)
+	rm -rf $(SLICE_HANDOFF)
+	mkdir -p $(SLICE_HANDOFF)
+	cp $(SLICE_BUILD)/views/frc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/views/frc_slice_$(corner).lib) \
+	  $(SLICE_BUILD)/final.v $(SLICE_SPEF) $(SLICE_BUILD)/final.gds constraints/frc_slice.sdc $(SLICE_HANDOFF)/
+	cd $(SLICE_HANDOFF) && sha256sum * > SHA256SUMS
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan-frc_slice: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/5_place.odb scripts/check_floorplan.tcl
@@ -120,5 +170,5 @@ equivalence-frc_slice: $(SLICE_BUILD)/5_place.v
 $(SLICE_BUILD)/5_place.v: $(SLICE_BUILD)/5_place.odb
 
 .PHONY: equivalence-frc_slice view synth-frc_slice synth-peel_frc floorplan-frc_slice pdn-frc_slice scan-frc_slice \
-        place-frc_slice cts-frc_slice route-frc_slice views-frc_slice \
-        check-floorplan-frc_slice
+        place-frc_slice cts-frc_slice route-frc_slice eco-frc_slice final-frc_slice views-frc_slice \
+        handoff-frc_slice check-floorplan-frc_slice

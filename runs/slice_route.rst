@@ -41,5 +41,9 @@ sign-off's extraction has not been run on it. Post-route utilisation is 58% (14,
 187.488 x 138.24 um with every M3 pin at 0.018 + k x 0.036 um and every M5 pin at 0.012 + k x 0.048 um,
 on the top's tracks in all four orientations.
 
-Not checked: sign-off on this layout, the TT corner, shift mode after routing, GDS, and the three
-slew misses.
+The chain was rebuilt by make from synthesis to routing on the committed scripts
+(``make LAYOUT_THREADS=4 route-frc_slice`` after the stage stamps were removed; 15 min 16 s, of which
+13 min 37 s in detailed routing on 4 threads). It reproduced r9 exactly: ``7_route.def`` and
+``7_route.v`` are byte-identical to r9's, with 0 router violations and the same reports (``worst
+slack max 33.0``, ``worst slack min 9.1`` on global-route estimates). The three slew misses, sign-off
+on this layout, the TT corner and shift mode are taken up in the slice sign-off record.

@@ -113,3 +113,9 @@ reason = "scan chains are stitched by location after the first global placement"
 top = "frc_slice_rx_tb"
 files = ["tb/frc_slice_rx_tb.sv"]
 plusargs = ["+run=1"]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["evt_expand[1]", "evt_expand[2]"]
+reason = "the spill sequencer expands at most one pixel a cycle, so the RTL ties the count's upper two bits low"

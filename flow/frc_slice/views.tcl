@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 # The views carry no driver at the ports, or its delay would enter every arc.
 set ::env(SDC_NO_DRIVERS) 1
 source flow/frc_slice/setup.tcl
-set stage_in $build/7_route.odb
+set stage_in $build/final.odb
 source flow/common/load_stage.tcl
 file mkdir $build/views
 
