@@ -74,10 +74,25 @@ unit:
 	$(call simulate,frc_slice_smoke_tb,$(SLICE_SMOKE_FILES),build/unit/slice_smoke.log)
 
 # SIGN-OFF
-signoff: signoff-frc_slice signoff-peel_frc
+# Builds each level to GDS and its hand-off views, runs the sign-off command on it, then the own
+# checks that the command does not make. A miss listed in signoff/pending leaves the command's
+# verdict OPEN with exit 0, so the own checks still run; any other failure stops make.
+signoff: signoff-frc_slice signoff-peel_frc own-checks
 
-signoff-frc_slice:
+signoff-frc_slice: final-frc_slice handoff-frc_slice
 	$(SIGNOFF) run signoff/frc_slice.toml -j $(SIGNOFF_JOBS)
 
-signoff-peel_frc: signoff-frc_slice
-	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS)
+signoff-peel_frc: signoff-frc_slice final-peel_frc handoff-peel_frc check-bump-plan
+	$(SIGNOFF) run signoff/peel_frc.toml -j 1
+
+own-checks: signoff-peel_frc
+	$(MAKE) --no-print-directory checks checks-selftest flat-timing clock-report-frc_slice clock-report-peel_frc \
+	  timing-selftest reset-x reset-x-selftest
+
+# The committed bump plan must be the one that the top's final power grid gives.
+check-bump-plan: $(TOP_LAYOUT)/final.def scripts/bump_plan.py
+	mkdir -p build/checks
+	python3 scripts/bump_plan.py $< build/checks/peel_frc.bumps.toml
+	diff signoff/peel_frc.bumps.toml build/checks/peel_frc.bumps.toml
+
+.PHONY: own-checks check-bump-plan

@@ -22,5 +22,11 @@ set width 800
 if {[info exists ::env(PICTURE_WIDTH)] && $::env(PICTURE_WIDTH) ne ""} {
   set width $::env(PICTURE_WIDTH)
 }
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/* false} [file normalize $::env(PICTURE_PNG)]
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false}]
+# On a routed DEF the M6 and M7 wires over the slices hide the floorplan, so PICTURE_WIRES=0 leaves
+# the signal and clock wires out.
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES) eq "0"} {
+  lappend options -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+save_image -width $width {*}$options [file normalize $::env(PICTURE_PNG)]
