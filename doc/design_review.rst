@@ -8,21 +8,18 @@ through it and reported the faults they could show (DR-1 to DR-12). A second
 review of the corrected plan found six more (R2-1 to R2-6). The replacement of
 squash and replay by the spill reserve changed the architecture, and its row
 (AC-1) records the cases worked for it. Synthesis and layout have since found
-four faults of the plan (IM-1 to IM-4). Every fix below is in the Peel-FRC
+six faults of the plan (IM-1 to IM-6). Every fix below is in the Peel-FRC
 specification and the Peel-FRC interface.
 
 Covering runs are the eight testbench runs (``test=workload``,
 ``test=random`` with seeds 1 and 2, ``test=l2stress``, ``test=directed``,
 ``test=core_reset``, ``test=apb`` and ``test=flush``), the two Murphi models
-run by ``make model``, and the run records under ``runs/``. At commit e4a233d
-all eight testbench runs pass on the RTL, with the design's assertions
-enabled. The sign-off mutant check's run without a mutant still fails seven of
-them on the RTL as the synthesis front end reads it, and that miss is listed
-in the sign-off pending list. Both models pass, and each variant with a rule
+run by ``make model``, the sign-off runs of both levels and the run records
+under ``runs/``. All eight testbench runs pass on the RTL with the design's
+assertions enabled, and on the synthesized and final netlists in the sign-off
+command's gate-level check. Both models pass, and each variant with a rule
 switched off or a limit tightened stops on its own error (Protocol models,
-section Results). A
-run marked "planned" does not exist yet, and "open" marks a fix that its run
-does not yet show to hold.
+section Results). "Open" marks a finding whose fix no run shows to hold yet.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +109,9 @@ does not yet show to hold.
      - No per-slice registers in the top. The top's size is restated from the
        first synthesis (35,542 cells, 11,325 flops) and its chains from that
        count (IM-4).
-     - runs/ record: first synthesis; planned: chain-length check on the
-       stitched netlist
+     - runs/ record: first synthesis; ``make check-floorplan-peel_frc``
+       follows every chain of the placed top, and ``make check-scan-peel_frc``
+       shifts through all 126 chains of the routed netlists (longest 388)
    * - DR-9
      - A 50 um spine cannot carry the east-west nets. A vertical cut at the
        die centre carries about 3,700 nets against about 2,130 usable tracks.
@@ -122,8 +120,11 @@ does not yet show to hold.
        pins (IM-1) and per-side L2 registers, which leave about 4,220 nets
        across the centre. Forcing these nets onto M6 over the slices did not
        help.
-     - runs/ record: top spine (3,192 overflow, reported routable, on a
-       stand-in slice abstract); open: rerun on the slice's final abstract
+     - runs/ records: top spine, top scan and global route. On the final
+       slice abstract and with scan the 102.6 um spine overflowed by 22,817
+       tracks. The router keeps the long nets within about 25 um of their
+       pins, so M6 over the slices stays unused, and the spine is 140.4 um
+       (477 tracks over at global route, no violation after detailed routing)
    * - DR-10
      - Nine macros in one row take 133.6 um, and their pins need about 56 um
        of escape channels, which leaves no room in 190 um for the hold
@@ -132,8 +133,8 @@ does not yet show to hold.
      - The pointer banks stand in two columns of two, each channel is sized
        by its column's pin count, and the macros' clock pins join the
        register tree.
-     - runs/ record: slice floorplan (3,746 hold buffers, hold met by 7.2 ps
-       after the clock tree); open: the slice does not route yet
+     - runs/ records: slice floorplan, slice route, slice sign-off (routes
+       with no violation, and hold is met at FF in sign-off)
    * - DR-11
      - An export port takes a quad at the edge on which the reset acts.
        ``exp0_ready`` is a register with a synchronous reset and is still 1
@@ -182,8 +183,9 @@ does not yet show to hold.
        flop resets synchronously. The outputs change only after clock edges
        and are timed.
      - ``test=core_reset`` with ``rst_n`` at random phases (passes); runs/
-       record: top spine, placed timing at the slow corner; planned: timing
-       after the clock tree
+       record: top spine, placed timing at the slow corner; sign-off slack of
+       both levels after routing (runs/ records: slice sign-off, top
+       sign-off)
    * - R2-4
      - The free-slot rule of DR-12 overwrites a matched fragment. Every
        sample is covered, samples 0 to 3 are red (slot 0) and 4 to 7 yellow.
@@ -220,9 +222,12 @@ does not yet show to hold.
        fill runs with the pipeline empty, so every other owner can be
        evicted and all 64 rows freed. A reserve eviction waits only for
        request credits, with no fill outstanding.
-     - ``make model``, slice pipeline model (passes); ``test=directed``, a
-       miss that needs every spill row (passes); ``test=l2stress`` (passes);
-       planned: a directed case with 61 rows owned by the quad's tile
+     - ``make model``, slice pipeline model (passes); ``test=l2stress``
+       (passes); ``test=directed``, a lone quad of a tile that owns 61 spill
+       rows, sent right behind an in-flight quad and with no request credit
+       granted, evicts the three other owners in least-recently-used order.
+       The evicted tiles are then filled back, including a fill that needs
+       all 64 rows, and a clean owner is dropped (passes)
    * - IM-1
      - At the plan's 70.2 um spine the top's global route overflowed by
        916,241. The export links entered split west and east, mirroring the
@@ -232,8 +237,9 @@ does not yet show to hold.
      - Each ``exp0_`` bit enters beside the same ``exp1_`` bit, the pairs
        folded out from the centre in the slices' ``q_`` pin order, and the
        spine is 102.6 um.
-     - runs/ record: top spine (3,192 at 102.6 um); open: rerun on the
-       slice's final abstract, whose ``q_`` pins spread along its edge
+     - runs/ records: top spine (3,192 at 102.6 um on a stand-in), top scan
+       and global route (on the final abstract the pins stay paired, and the
+       spine is 140.4 um)
    * - IM-2
      - With the plan's bank order F0 F1 P0/P1 spill P2/P3 F2 F3, each engine
        (pixels e and e + 2) wired across the whole slice, and 37% of the
@@ -242,8 +248,8 @@ does not yet show to hold.
      - Banks ordered by engine, F0 F2 P0/P2 spill P1/P3 F1 F3, with each
        pixel's pins under its bank (26% over capacity, no overfull gcell
        edge).
-     - runs/ record: slice floorplan; open: detailed routing leaves 46,580
-       violations
+     - runs/ records: slice floorplan, slice route (no violation once the
+       channels were sized by pin count)
    * - IM-3
      - The placer drew part of the FILLS counter toward the APB pins, and
        the legalizer put three cells of its carry chain into the south port
@@ -256,5 +262,27 @@ does not yet show to hold.
      - The top's 11,325 flops do not fit 28 chains of 400 (11,200).
      - medium
      - 30 top chains, 126 scan ports at the top.
-     - runs/ record: first synthesis; planned: chain-length check on the
-       stitched netlist
+     - runs/ record: top scan and global route (29 core chains of at most
+       388 flops and one APB chain of 85); ``make check-scan-peel_frc``
+   * - IM-5
+     - In shift mode ``clk`` and ``pclk`` carry the one scan clock, but the
+       APB tree (85 flops) is about 525 ps shorter than the core tree, which
+       is balanced to the slices' insertion. Flat timing of a trial route
+       missed hold by up to 503.6 ps at SS on 108 paths between the core and
+       APB registers.
+     - high
+     - Buffers at the ``pclk`` port delay the APB tree to the core tree's
+       mean arrival, and a second ECO round repairs hold in shift mode.
+     - ``make flat-timing``, shift mode at SS and FF on the final layout
+       (passes, hold +24.5 ps at SS and +8.2 ps at FF); sign-off slack of the
+       top in shift mode (runs/ record: top sign-off)
+   * - IM-6
+     - The slice's IR check feeds it over whole M5 pin straps, but in the
+       top the straps are joined only where the top's M8 straps cross them,
+       every 21.6 um. Fed at those 258 points, one slice reads 1.49% on VDD
+       against its 0.75% share.
+     - medium
+     - None yet. A denser M8 pitch over the slices, or wider slice straps,
+       must be weighed against the M6 tracks that each via stack closes.
+     - open: runs/ record: slice sign-off (the slice's IR with the top's
+       feed points)

@@ -241,13 +241,13 @@ Slice
   at the 990 macro inputs.
 - Slices route on M1 to M5 and have their power pins on M5.
 
-The slice's routing is not closed yet. With this floorplan the detailed
-router stops with 46,580 violations, mostly end-of-line spacing and shorts on
-M2 to M4 (runs/ record: slice floorplan). The fragment banks are 84 um tall
-in a core 127.44 um tall, so M2 to M4 are blocked over two thirds of the
-height and all horizontal wiring of the logic shares the 43 um strip below
-the macro row. A later run decides the slice's final aspect ratio, and the
-top's die follows the slice's abstract.
+The first floorplan, with a 127.44 um core, stopped the detailed router at
+46,580 violations, because the channels in front of the macros had fewer
+vertical tracks than the macros have pins (runs/ record: slice floorplan).
+Each channel is now sized to give every pin of its column a vertical track of
+its own on M3 and M5 at 70% use, and the core is 183.17 x 133.92 um inside a
+187.488 x 138.24 um outline. The slice then routes with no violation and
+passes sign-off (runs/ records: slice route, slice sign-off).
 
 
 Clocking and reset
@@ -261,7 +261,12 @@ Clocks
   delay as their timing views give it.
 - ``apb_clk`` (10 ns) on ``pclk`` clocks the APB register file. It is
   asynchronous to ``core_clk``.
-- In shift mode one ``scan_clk`` (10 ns) drives both ``clk`` and ``pclk``.
+- In shift mode one ``scan_clk`` (10 ns) drives both ``clk`` and ``pclk``. The
+  APB tree is then about 500 ps shorter than the core tree, which would fail
+  hold on every path between the two register groups, so a chain of buffers
+  at the ``pclk`` port delays the APB tree to the core tree's mean arrival.
+  In functional mode the two clocks are asynchronous and their crossings are
+  bounded without clock latency, so the delay costs nothing there.
 - Clock gates sit behind a wrapper on every wide register group that has a
   valid (export pool entries, depth stages, L2 request and response registers,
   pipeline registers). The gate's test enable is ``scan_en`` or
@@ -306,6 +311,56 @@ the slice RTL of commit 7a75560, at the slow corner of the approved view.
 Its figures are synthesis estimates with ideal clocks and no wires. The
 outline is fixed at RTL freeze from the measured cell area.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 04fb5cc, the last commit that changes ``rtl/``.
+A later RTL change names the report, review finding or failing test that
+asks for it. The measured cell areas at freeze are below. Synthesis counts
+the kit's cells of the first netlist (runs/ record: first synthesis, with
+the netlist rebuilt from the frozen RTL), and the routed figures are the
+sign-off command's placement figures and the own cell check on the final
+netlists (runs/ records: slice sign-off, top sign-off). Standard cells
+exclude fill and taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Level
+     - Cells, synthesis
+     - Flops
+     - Cell area, synthesis (um2)
+     - Cells, routed
+     - Cell area, routed (um2)
+     - Macro area (um2)
+   * - ``frc_slice``
+     - 32,146
+     - 6,757
+     - 3,905
+     - 44,556
+     - 5,549
+     - 8,578.5
+   * - ``peel_frc`` own logic
+     - 35,565
+     - 11,325
+     - 5,272
+     - 96,403
+     - 11,437
+     - 1,404.5
+   * - Whole block
+     - 164,149
+     - 38,353
+     - 20,892
+     - 274,627
+     - 33,634
+     - 35,718
+
+Routing adds about 40% to a slice's cells and 170% to the top's. The top's
+growth is mostly buffers: the repair on global routes buffers about 21,000
+long nets in the spine, and hold repair adds about 18,500 cells, of which
+about 3,300 are for shift mode.
+
 Slice and engine count
 ----------------------
 
@@ -346,8 +401,9 @@ are 116.9 um wide, and the channels take 75.8 um (10.79, 10.79, 8.88, 14.91,
 of 127.44 um then gives 24,554 um2, or 51.6% at the start (runs/ record:
 slice floorplan). With a 2.16 um margin the slice's outline is
 196.99 x 131.76 um. The macro row takes 84 um of the height and leaves a
-43 um strip along the port edge for the logic. This aspect is not final,
-because the slice does not route yet (see Floorplan).
+43 um strip along the port edge for the logic. The routed slice has a
+different aspect (see Floorplan): its core is 183.17 x 133.92 um and its
+outline 187.488 x 138.24 um.
 
 The slice has 2,216 pins, all on its port edge:
 
@@ -372,8 +428,8 @@ The slice has 2,216 pins, all on its port edge:
    * - ``clk``, ``rst_n``
      - 2
 
-The 196.99 um edge offers 5,472 tracks on M3 (36 nm pitch) and 4,104 on M5
-(48 nm), so the pins take 23% of the tracks.
+The final 187.488 um edge offers 5,208 tracks on M3 (36 nm pitch) and 3,906
+on M5 (48 nm), so the pins take 24% of the tracks.
 
 Top and die
 -----------
@@ -399,14 +455,13 @@ channel across, and two slices, the spine and two 5.4 um port rows high.
    * - Dimension
      - Value
    * - Width
-     - 2 x 196.992 + 10.584 = 404.568 um
+     - 2 x 187.488 + 10.584 = 385.56 um
    * - Height
-     - 2 x 131.76 + 102.6 + 2 x 5.4 = 376.92 um
+     - 2 x 138.24 + 140.4 + 2 x 5.4 = 427.68 um
    * - Area
-     - 0.1525 mm2
+     - 0.1649 mm2
 
-These figures rest on the present slice abstract. The die follows the slice's
-final abstract, and the LEF gives the final size.
+These figures rest on the routed slice's abstract (187.488 x 138.24 um).
 
 Spine height
 ------------
@@ -498,9 +553,17 @@ over the slices stayed at 5% use.
 
 These runs used a stand-in abstract with the slice's outline and its ``q_``
 pins at the channel end of the port edge, and a top netlist with 28 scan
-chains. The slice as now floorplanned spreads its pins by pixel along the
-whole edge, and a stand-in with ``q_`` spread that way doubled the overflow
-(run p4). The spine is therefore sized again on the slice's final abstract.
+chains. On the routed slice's abstract, whose pins are spread by pixel along
+the whole edge, and with the top's 30 chains stitched, the 102.6 um spine
+overflowed by 22,817 tracks at global route (runs/ record: top scan and global
+route). Scan alone added about 12,000, with larger flops and two more pins
+each, mostly in the pool. The router keeps the long east-west nets within
+about 25 um of their pins and buffers them inside the spine, so M6 over the
+slices stays empty beyond that. We therefore raise the spine to 140.4 um (520
+rows) and place at a density of 0.40. The global route then leaves 477
+tracks over capacity with no gcell edge short of tracks, and the detailed
+route ends with no violation. A trial at 102.6 um with the same settings also
+routed, but left no room for the clock tree and the hold repair in the pool.
 
 Timing budgets
 --------------
@@ -560,16 +623,26 @@ the farthest slice pin under about 2.2 ohm. We therefore plan for a bump
 pitch of 45 um or less, and the top's IR check places its supply sources on
 M9 at that pitch.
 
+The slice's sign-off feeds it over all 43 of each supply's M5 pin straps and
+reads 0.62% on VSS and 0.40% on VDD at 65.8 mW (runs/ record: slice
+sign-off). In the top the straps are joined only where the top's M8 straps
+cross them, every 21.6 um. Fed at those 258 points, one slice reads 1.49% on
+VDD and 1.01% on VSS, so the drop along the straps between two via stacks
+falls in neither level's share as the checks are set up. This is an open
+item of the power plan (see the README).
+
 Scan
 ----
 
 Chains hold at most 400 flops and one clock tree each. A slice has 24 chains
 (room for 9,600 flops against its 6,757). The top's 11,325 flops do not fit
 the 28 chains first planned (11,200), so the top has 30 (room for 12,000).
-At least one of the top's chains carries only the ``apb_clk`` flops. Each
-chain has its own scan-in and scan-out port at the top, 126 of each. The
-chains are stitched by location after the first global placement, and the
-chain-length check on the stitched netlist confirms the limit.
+Chains 0 to 28 of the top carry the 11,240 ``core_clk`` flops (387 or 388
+each) and chain 29 the 85 ``apb_clk`` flops alone. Each chain has its own
+scan-in and scan-out port at the top, 126 of each. The chains are stitched by
+location after the first global placement, and no chain ends on the first
+stage of a synchronizer. The slice's chains hold 282 flops each, and 271 in
+the last.
 
 
 Slice pipeline

@@ -22,8 +22,16 @@ top-place-real      peel_frc    04fb5cc, r9 views        placement    +84.4     
 top-groute-real     peel_frc    04fb5cc, r9 views        global rte   -1.2      -0.001    --         10,571       --       --            top_real_views
 bench-1             peel_frc    245592e                  testbench    --        --        --         --           --       --            bench_first_runs
 bench-2             peel_frc    e4a233d                  testbench    --        --        --         --           --       --            bench_first_runs
+top-groute-h        peel_frc    2d1b51a                  global rte   +27.3     0         --         477          --       --            top_scan_groute
+top-route-b6        peel_frc    a2e3283, r9 views        ECO          +9.4      0         +13.5      21,301       0        --            top_route
+slice-signoff-1     frc_slice   88b4b64                  sign-off     +81.2     0         +7.8       --           0        14,128        slice_signoff
+top-final-1         peel_frc    2902407                  final        +7.3      0         +11.1      2,377        0        --            top_signoff
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
 use a stand-in slice abstract of 196.992 x 131.76 um; the later ones use the views of slice run r9.
 The top's overflow is in tracks over gcell edges, the slice's as the share of the die over capacity.
+From slice-signoff-1 on, timing is the sign-off command's, on its own extraction; top-final-1 gives
+the flow's final report on its own extraction, and the top's sign-off figures are in its record.
+Runs top-route-b1 to b6 used the earlier placement (102.6 um spine, no top scan) and are recorded
+for the stage scripts only.
