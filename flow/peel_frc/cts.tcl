@@ -32,7 +32,7 @@ set bank_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
     set pin [$inst findITerm clk]
-    lappend bank_clock_pins $pin
+    lappend bank_clock_pins [list $pin [[$pin getNet] getName]]
     $pin disconnect
   }
 }
@@ -56,27 +56,63 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 unset_dont_touch [get_cells clock_root*]
 
 # TILE-STATE BANKS ON THE REGISTER TREE
-# Each bank's clock pin joins the leaf net of the flop nearest to it. The tile-state logic that
-# drives the banks sits at the centre of the spine, too far for its leaves to reach them.
-foreach pin $bank_clock_pins {
+# Each bank's clock comes from the leaf net of its own clock's tree whose driver is nearest to it,
+# among the leaves that reach flops through buffers alone, so that no clock gate's enable comes
+# between; a buffer beside the bank drives its pin. The tile-state logic sits at the centre of the
+# spine, and most flops near the banks are behind clock gates.
+proc buffered_leaves {net_name} {
+  set leaves {}
+  set nets [list [[ord::get_db_block] findNet $net_name]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        dict set leaves [$net getName] $net
+      } elseif {[regexp {^BUF} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $leaves]
+}
+
+set bank_index 0
+foreach bank_clock $bank_clock_pins {
+  lassign $bank_clock pin clock_net
   set bank [$pin getInst]
   lassign [$pin getAvgXY] found x y
   set nearest ""
   set best 1e30
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    lassign [$inst getLocation] inst_x inst_y
-    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $inst
+  foreach leaf [buffered_leaves $clock_net] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $leaf
+        }
+      }
     }
   }
-  set leaf [[$nearest findITerm CLK] getNet]
-  $pin connect $leaf
-  puts "bank [$bank getName]: clock on [$leaf getName] with [$nearest getName], [ord::dbu_to_microns $best] um away"
+  if {$nearest eq ""} {
+    error "cts: no buffered leaf of $clock_net for [$bank getName]"
+  }
+  $pin connect $nearest
+  incr bank_index
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$nearest getName] -load_pins [get_pins "[$bank getName]/clk"] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name bank_clock_$bank_index -net_name bank_clock_$bank_index
+  puts "bank [$bank getName]: clock from [$nearest getName], driver [ord::dbu_to_microns $best] um away"
 }
 
 # TIMING AFTER THE TREE
