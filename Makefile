@@ -83,7 +83,7 @@ signoff-frc_slice: final-frc_slice handoff-frc_slice
 	$(SIGNOFF) run signoff/frc_slice.toml -j $(SIGNOFF_JOBS)
 
 signoff-peel_frc: signoff-frc_slice final-peel_frc handoff-peel_frc check-bump-plan
-	$(SIGNOFF) run signoff/peel_frc.toml -j 1
+	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS)
 
 own-checks: signoff-peel_frc
 	$(MAKE) --no-print-directory checks checks-selftest flat-timing clock-report-frc_slice clock-report-peel_frc \
