@@ -274,7 +274,7 @@ section Results). "Open" marks a finding whose fix no run shows to hold yet.
      - Buffers at the ``pclk`` port delay the APB tree to the core tree's
        mean arrival, and a second ECO round repairs hold in shift mode.
      - ``make flat-timing``, shift mode at SS and FF on the final layout
-       (passes, hold +24.5 ps at SS and +8.2 ps at FF); sign-off slack of the
+       (passes, hold +26.0 ps at SS and +8.2 ps at FF); sign-off slack of the
        top in shift mode (runs/ record: top sign-off)
    * - IM-6
      - The slice's IR check feeds it over whole M5 pin straps, but in the

@@ -345,21 +345,21 @@ exclude fill and taps.
      - 35,565
      - 11,325
      - 5,272
-     - 96,403
-     - 11,437
+     - 96,997
+     - 10,833
      - 1,404.5
    * - Whole block
      - 164,149
      - 38,353
      - 20,892
-     - 274,627
-     - 33,634
+     - 275,221
+     - 33,030
      - 35,718
 
 Routing adds about 40% to a slice's cells and 170% to the top's. The top's
 growth is mostly buffers: the repair on global routes buffers about 21,000
-long nets in the spine, and hold repair adds about 18,500 cells, of which
-about 3,300 are for shift mode.
+long nets in the spine, and hold repair adds about 17,000 cells, of which
+about 3,900 are for shift mode.
 
 Slice and engine count
 ----------------------
