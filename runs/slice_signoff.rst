@@ -145,6 +145,24 @@ Bench, gate simulation              11 of 11 and 16 of 16 items
 Coverage, mutants                   lines 99.5%, branches 98.2%; mutants 93.3%, control 100%
 ==================================  ============================================================
 
+Recorded runs
+-------------
+
+The record check needs ``runs/signoff.csv``, which a whole run writes with ``--record``. Run
+slice-signoff-record (the same layout, ``--record``) wrote it and passed every other check, but
+ended ``SIGNOFF FAIL`` because the pending list still held the row for the missing record
+(``fail pending/*: nothing fails under the pending row frc_slice:record: remove the row``). With
+the row removed, run slice-signoff-2 repeated the whole run on the same layout into
+``build/signoff/frc_slice``, where the top's levels check reads it.
+It passed in 88 minutes while the top's runs shared the machine:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS frc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The slice is signed off on this layout, and its figures are those of slice-signoff-1 above.
+
 Not run or unchecked
 --------------------
 
