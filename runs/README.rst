@@ -37,3 +37,6 @@ From slice-signoff-1 on, timing is the sign-off command's, on its own extraction
 the flow's final report on its own extraction, and the top's sign-off figures are in its record.
 Runs top-route-b1 to b6 used the earlier placement (102.6 um spine, no top scan) and are recorded
 for the stage scripts only.
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
+main figures of each level's recorded run, which the record check compares with every later run.
