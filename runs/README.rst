@@ -28,6 +28,7 @@ slice-signoff-1     frc_slice   88b4b64                  sign-off     +81.2     
 slice-signoff-2     frc_slice   3b1c86a                  sign-off     +81.2     0         +7.8       --           0        14,128        slice_signoff
 top-final-1         peel_frc    2902407                  final        +7.3      0         +11.1      2,377        0        --            top_signoff
 top-final-2         peel_frc    9821d93                  final        +37.4     0         +10.8      2,411        0        --            top_signoff
+top-signoff-*       peel_frc    9821d93                  sign-off     +32.5     0         +10.9      --           0        --            top_signoff
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6

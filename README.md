@@ -7,39 +7,49 @@ enough, and moves 8x8 tiles to and from L2 over a 512-bit credit link each way. 
 (`frc_slice`) sit 2x2 around a horizontal spine of top logic (`peel_frc`) on ASAP7 with the approved
 cell view, on a 900 MHz core clock and a 100 MHz asynchronous APB clock.
 
-![Top floorplan: four slices around the spine](runs/peel_frc_floorplan.png)
+![The routed top: four slices around the spine](runs/peel_frc_final.png)
 
-The picture is the top's placed floorplan of run top-place-real (385.56 x 389.88 um), drawn by
-`flow/peel_frc/picture.tcl` from the placed DEF; standard cells are too small to show at this size.
+The picture is the routed top of run top-final-2 (385.56 x 427.68 um), drawn by
+`flow/peel_frc/picture.tcl` from the final DEF without the supply straps; the top's M6 and M7 wires
+cover the slices, and the spine between them holds the top's logic.
 
-**The design is not signed off.** The slice routes with no router violations and meets timing on the
-flow's own extraction; the top is placed and globally routed on the slice's views but not routed in
-detail. No GDS or hand-off view is built yet, and no full sign-off run has been made.
+**The slice is signed off; the top is not.** The slice passes a whole sign-off run (SIGNOFF PASS,
+run slice-signoff-2). The top is routed to GDS with no router violation and meets setup and hold at
+every corner in both modes, but its checks ran in three runs of their own rather than one whole run
+(`runs/top_signoff.rst`), and the open items are listed below.
 
 ## Targets and results
 
-Timing is at SS (0.63 V, 100 C) with 5% OCV; hold at FF. Figures name the run in `runs/` that made
-them, and the runs table there gives each run's commit; "CI" is the clean-checkout CI run of commit
-6855c90 (12 min 52 s, exit 0).
+Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
+Figures name the run in `runs/` that made them, and the runs table there gives each run's commit;
+"CI" is the clean-checkout CI run named under Building and testing.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.11 ns at SS, 5% OCV, 35 ps uncertainty | slice routed +58.4 ps; top placed +84.4 ps, globally routed -1.2 ps | slice-route-r9, top-place-real, top-groute-real |
-| Hold | at FF, 8 ps uncertainty | slice routed +8.2 ps; top not run | slice-route-r9 |
-| Routing | no violations | slice 0 router violations; top 10,571 tracks over capacity at global route, not routed in detail | slice-route-r9, top-groute-real |
-| Throughput | 2 quads a cycle; at least 1,980 per 1,000 cycles | 2,000 on both workload patterns | bench-2 (test=workload) |
-| Depth-return bus | exactly 3 register stages | checked on every beat of every testbench run | bench-2 |
-| Update to next quad | within 4 cycles of the bank read | 3 cycles; RTL assertions and the testbench | bench-2 |
-| Port budgets, modes, crossing bounds | export 500, L2 610, depth 445, APB 5000 ps; func and shift | early sign-off passes at both levels | CI |
-| Starting utilisation | 52% per slice | 51.6% | slice-route-r9 |
-| Channels between slices | at most 12 um | 10.584 um | top-place-real |
-| Routing layers | slices M1-M5, top to M7, power M8 and M9 | set in the flow and held by the floorplan checks | CI |
-| Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains planned, not stitched | slice-place |
-| SLVT share | at most 28% per level | slice 6.4% after routing repair | slice-route-1 |
-| Static IR drop | 2.5% (0.75% slice, 1.75% top) | not run | -- |
-| Cells | slice 26,000, top 14,000 (plan) | slice 32,155, top 35,542 at synthesis | synth-1 |
-| Mutants | 85% of 30, 70% of 20 in control | top 96.7% (29 of 30) and 95% (19 of 20); slice 93.3% (28 of 30) and 95% (19 of 20) | CI |
-| Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | synthesis and layout read only the view; the routed-netlist script is not written | synth-1 |
+| Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +37.4 ps (flow), flat +41.3 ps; top +32.5 ps (sign-off's report) | slice-signoff-1, top-final-2 |
+| Hold | at FF | slice +7.8 ps (sign-off); top +10.8 ps (flow); flat inside the slices +8.2 ps; top +10.9 ps (sign-off's report) | slice-signoff-1, top-final-2 |
+| Shift mode | setup and hold at 10 ns | slice met (sign-off); top flat met, hold +26.0 ps at SS and +8.2 ps at FF | slice-signoff-1, top-final-2 |
+| Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top 0 router violations; top LVS passes and DRC passes on the 336 of 1,677 windows that the command draws | slice-signoff-1, top-final-2 |
+| Throughput | at least 1,980 quads per 1,000 cycles | 2,000 on both workload patterns | CI (test=workload) |
+| Depth-return bus | exactly 3 register stages | checked on every beat of every testbench run | CI |
+| Update to next quad | within 4 cycles of the bank read | 3 cycles; RTL assertions and the testbench | CI |
+| Port budgets, modes, crossings | export 500, L2 610, depth 445, APB 5000 ps | sign-off sdc, constrained and crossings checks pass at the slice; at the top crossings pass, and the sdc, constrained and exceptions checks had not reported when this was written | slice-signoff-1, top-final-2 |
+| Starting utilisation | 52% per slice | 51.6% (58.2% routed) | slice-signoff-1 |
+| Channels between slices | at most 12 um | 10.584 um | top-final-2 |
+| Routing layers | slices M1-M5, top to M7, power M8 and M9 | sign-off routing check at the slice; at the top the routing check had not reported when this was written | slice-signoff-1, top-final-2 |
+| Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains, longest 388; all 126 shift in simulation | top-final-2 |
+| SLVT share | at most 28% per level | slice 4.2%, top 20.2% of instances | slice-signoff-1, top-final-2 |
+| Static IR drop | 2.5% (0.75% slice, 1.75% top) | slice 0.62% fed over its M5 straps (1.49% fed where the top's M8 crosses them, open); the top's IR check, fed at the bump plan, had not reported when this was written | slice-signoff-1, top-final-2 |
+| Power at TT | -- | slice 65.8 mW (51.4 mW in the memories); the top's power check passes | slice-signoff-1, top-final-2 |
+| Cells | slice 26,000, top 14,000 (plan) | slice 32,146, top 35,565 at synthesis; 44,556 and 96,997 routed | synth-1, top-final-2 |
+| Coverage | 90% of lines and branches | slice 99.5% and 98.2%, top 98.4% and 96.9% | CI |
+| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100% (95% without the slice-level bench); top 96.7% and 95% | CI |
+| Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | every routed cell of both levels is in the view | top-final-2 |
+| Four-state reset | no control output unknown after reset | both levels, RTL and netlists | CI |
+
+RTL freeze is declared at commit 04fb5cc; the specification (Sizes and margins, RTL freeze) gives
+each level's measured cells and cell area, and a later RTL change names the report, review finding
+or failing test that asks for it.
 
 ## Layout of the repository
 
@@ -47,10 +57,10 @@ them, and the runs table there gives each run's commit; "CI" is the clean-checko
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
 | `models/` | behavioural models of the four SRAM macros |
-| `tb/` | the self-checking top-level testbench, its reference model, and unit and smoke benches in `tb/unit/` |
+| `tb/` | the self-checking top-level testbench, its reference model, the slice-level ready bench, unit and smoke benches in `tb/unit/`, and the four-state reset benches in `tb/reset/` |
 | `murphi/` | the tile-protocol and slice-pipeline models (`make model`) |
 | `constraints/` | one SDC per level, both modes |
-| `scripts/` | the approved-view set-up script and the floorplan checks |
+| `scripts/` | the approved-view set-up script, the floorplan checks, the GDS merge, the bump plan, flat timing and clock reports, and the own checks of the routed levels in `scripts/checks/` |
 | `flow/` | the layout scripts per level and stage, and their make rules |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `designs/`, `signoff/` | the sign-off command's design files and configurations; `signoff/*.limits.toml` are the specification's limits |
@@ -60,30 +70,52 @@ them, and the runs table there gives each run's commit; "CI" is the clean-checko
 ## Building and testing
 
 The project needs the tools listed in `tools/README.rst`, the ASAP7 platform of the installed
-OpenROAD flow scripts, Verilator, Yosys and the sign-off command `signoff`, whose verdict is the
-project's sign-off. `build/` holds every result and can be removed at any time.
+OpenROAD flow scripts, Verilator, Yosys, KLayout's Python module and the sign-off command
+`signoff`, whose verdict is the project's sign-off. `build/` holds every result and can be removed
+at any time.
 
 - `make test` is the continuous-integration run (`.ci/run` calls it): the lock comparison, the unit
-  and smoke testbenches, the top-level testbench and mutants at both levels, the slice's flow through
-  placement with its stage gate, floorplan check and equivalence check, and the early sign-off of
-  both levels.
-- `make unit` runs the unit and smoke testbenches alone.
-- `make model` runs the two Murphi models (needs the `rumur` package; outside CI).
-- `make signoff` runs the sign-off command at both levels on what `build/` holds. The rules that take
-  every level to GDS are not written yet, so it cannot pass.
+  and smoke testbenches, the four-state reset check and its self-test, the top-level testbench,
+  coverage and mutants at both levels, the slice's flow through placement with its stage gate,
+  floorplan check and equivalence check, and the early sign-off of both levels. A clean-checkout run of
+  `.ci/run` on commit 9821d93 passed in 19 min 4 s, while two sign-off runs shared the machine.
+- `make signoff` builds the slice and then the top from RTL to GDS and their hand-off views (GDS,
+  LEF, Liberty per corner, netlist, SPEF, SDC under `build/*/handoff`), runs the sign-off command at
+  both levels, and then the own checks: scan shift through every chain, approved cells and SLVT
+  share, the targets that sign-off does not measure, flat timing across the hierarchy, clock
+  arrivals, the bump plan, the four-state reset check, and the self-test of each, which shows it
+  failing on a broken input. On this machine the layout takes about 45 minutes and the two
+  sign-off runs about three hours. It has not been run end to end from a clean checkout; the
+  stages were run by make one level at a time.
+- `make unit` runs the unit and smoke testbenches alone; `make model` runs the two Murphi models
+  (needs the `rumur` package; outside CI).
 
 ## Open items
 
-- The top's global route leaves 10,571 tracks over capacity on the routed slice's views (3,192 with
-  the stand-in whose `q_` pins stood at the channel end); the spine or the slice's `q_` pin order
-  must move before detailed routing (`runs/top_real_views.rst`).
-- Surviving mutants that change nothing the specification defines: at the top a PREADY condition
+The items that sign-off still fails stand in `tb/pending` with their figures. Beyond those:
+
+- The slice's IR check feeds it over whole M5 pin straps and reads 0.62%; fed only where the top's
+  M8 straps cross them (every 21.6 um), one slice reads 1.49% on VDD against its 0.75% share. A
+  denser M8 pitch over the slices must be weighed against the M6 tracks that each via stack closes
+  (design review IM-6, `runs/slice_signoff.rst`).
+- The memories have no layout in the platform, so the GDS holds them as empty cells and DRC and LVS
+  take them as black boxes; their timing rests on typical-only views with a 10% derate, and power
+  and IR drop count only their Liberty and configured figures.
+- The top's routing repair buffers about 21,800 long nets in the spine on the global routes,
+  although only a few break a limit; the routed top has 96,997 cells against 35,565 synthesized.
+- Surviving mutants change nothing the specification defines: at the top a PREADY condition
   reachable only through an illegal APB setup phase and a stuck spill chip enable; in the slice a
-  clock gate's test enable (static in functional mode) and an earlier pointer-bank read during an
-  evict whose data is the same. One control-logic survivor in the slice's fill ready has no test yet.
-- The mutant flow's elaborated netlist read a variable part-select write at offset 0 in the
-  simulator it uses; the tile-state RTL writes that field through a decode instead
-  (`runs/bench_first_runs.rst`).
-- Not run yet: routing, GDS and hand-off views, IR drop, gate-level and scan-shift simulation, the
-  four-state reset check, flat timing, the routed-netlist cell and SLVT script, coverage.
-- RTL freeze has not been declared.
+  clock gate's test enable and an earlier pointer-bank read with the same data. The fill-ready
+  survivor is caught by the slice-level bench `tb/frc_slice_rx_tb.sv`, which sign-off runs as an
+  extra bench and does not count at a release (there the slice's control figure is 95%).
+- `make signoff` has not been run end to end from a clean checkout; each level's chain was run by
+  make, and each sign-off run is recorded in `runs/`.
+- Two open-tool faults are worked around, not waived: the sign-off simulator moved a copy of class
+  state ahead of the method call that updates it (the testbench passes values through output
+  arguments), and the mutant flow's elaborated Verilog read a variable part-select write at offset
+  0 (the tile-state RTL writes that field through a decode; `runs/bench_first_runs.rst`).
+- The top has no whole sign-off run. A whole run with one job would spend about four hours in DRC
+  (336 windows of the flat top), so the run with four jobs was stopped in DRC after every other
+  check it had reached passed, and DRC and the remaining checks ran in two runs of their own on the
+  same layout (`runs/top_signoff.rst`). The top's DRC judges the 336 of 1,677 windows that the
+  command draws.
