@@ -129,6 +129,10 @@ verdict rests on their parts.
     top-signoff-rest
     PASS  bench        12 of 12 items passed, 270 s
     PASS  power        4 of 4 items passed, 2113 s
+    PASS  parasitics   3 of 3 items passed, 4943 s
+    PASS  electrical   13 of 13 items passed, 4948 s
+    PASS  slack        36 of 36 items passed, 4949 s
+    PASS  corners      17 of 17 items passed, 4952 s
 
 The timing reports of top-signoff-rest give, worst over all path groups, in ps:
 
@@ -147,10 +151,9 @@ others. The top's first mutant survivors are an APB setup-phase condition (survi
 stuck spill chip enable in ``u_slice1`` (survivor 97, control); both change nothing that the
 specification defines.
 
-When this record was written, top-signoff-rest had not yet reported shift mode at FF, and with it
-the slack, electrical, corners and parasitics checks, nor routing, IR, macros, clocks, sdc,
-constrained, exceptions, levels, goals and record; its output is ``build/signoff/peel_frc``. Flat
-timing covers shift mode at FF (hold +8.2 ps, inside the slices).
+The slack check passes all 36 items, every mode at every corner. When this record was written,
+top-signoff-rest had not yet reported routing, IR, macros, clocks, sdc, constrained, exceptions,
+levels, goals and record; its output is ``build/signoff/peel_frc``.
 
 Not run or unchecked:
 

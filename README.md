@@ -26,9 +26,9 @@ Figures name the run in `runs/` that made them, and the runs table there gives e
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +37.4 ps (flow), flat +41.3 ps; top +32.5 ps (sign-off's report) | slice-signoff-1, top-final-2 |
-| Hold | at FF | slice +7.8 ps (sign-off); top +10.8 ps (flow); flat inside the slices +8.2 ps; top +10.9 ps (sign-off's report) | slice-signoff-1, top-final-2 |
-| Shift mode | setup and hold at 10 ns | slice met (sign-off); top flat met, hold +26.0 ps at SS and +8.2 ps at FF | slice-signoff-1, top-final-2 |
+| Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +37.4 ps (flow), flat +41.3 ps; top +32.5 ps (sign-off, slack check passes) | slice-signoff-1, top-final-2 |
+| Hold | at FF | slice +7.8 ps (sign-off); top +10.8 ps (flow); flat inside the slices +8.2 ps; top +10.9 ps (sign-off) | slice-signoff-1, top-final-2 |
+| Shift mode | setup and hold at 10 ns | both levels met in sign-off; top flat hold +26.0 ps at SS and +8.2 ps at FF | slice-signoff-1, top-final-2 |
 | Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top 0 router violations; top LVS passes and DRC passes on the 336 of 1,677 windows that the command draws | slice-signoff-1, top-final-2 |
 | Throughput | at least 1,980 quads per 1,000 cycles | 2,000 on both workload patterns | CI (test=workload) |
 | Depth-return bus | exactly 3 register stages | checked on every beat of every testbench run | CI |
