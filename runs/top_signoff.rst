@@ -133,6 +133,9 @@ verdict rests on their parts.
     PASS  electrical   13 of 13 items passed, 4948 s
     PASS  slack        36 of 36 items passed, 4949 s
     PASS  corners      17 of 17 items passed, 4952 s
+    FAIL  ir           0 of 2 items passed, 5447 s
+            fail drop/VDD: 8.9577 % (at most 1.75), 62.7 mV at u_slice3 (291.408, 74.52)
+            fail drop/VSS: 8.8303 % (at most 1.75), 61.8 mV at u_slice0 (93.96, 353.154)
 
 The timing reports of top-signoff-rest give, worst over all path groups, in ps:
 
@@ -151,8 +154,11 @@ others. The top's first mutant survivors are an APB setup-phase condition (survi
 stuck spill chip enable in ``u_slice1`` (survivor 97, control); both change nothing that the
 specification defines.
 
-The slack check passes all 36 items, every mode at every corner. When this record was written,
-top-signoff-rest had not yet reported routing, IR, macros, clocks, sdc, constrained, exceptions,
+The slack check passes all 36 items, every mode at every corner. The IR check fails by five times
+the top's share: fed at the 483 points of the bump plan, the drop peaks at the slices' pins, where
+the narrow M8 straps reach the slices' M5 straps through one via stack every 21.6 um. Both misses
+stand in ``tb/pending``. When this record was written, top-signoff-rest had not yet reported
+routing, macros, clocks, sdc, constrained, exceptions,
 levels, goals and record; its output is ``build/signoff/peel_frc``.
 
 Not run or unchecked:

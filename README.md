@@ -39,7 +39,7 @@ Figures name the run in `runs/` that made them, and the runs table there gives e
 | Routing layers | slices M1-M5, top to M7, power M8 and M9 | sign-off routing check at the slice; at the top the routing check had not reported when this was written | slice-signoff-1, top-final-2 |
 | Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains, longest 388; all 126 shift in simulation | top-final-2 |
 | SLVT share | at most 28% per level | slice 4.2%, top 20.2% of instances | slice-signoff-1, top-final-2 |
-| Static IR drop | 2.5% (0.75% slice, 1.75% top) | slice 0.62% fed over its M5 straps (1.49% fed where the top's M8 crosses them, open); the top's IR check, fed at the bump plan, had not reported when this was written | slice-signoff-1, top-final-2 |
+| Static IR drop | 2.5% (0.75% slice, 1.75% top) | slice 0.62% fed over its M5 straps (1.49% fed where the top's M8 crosses them, open); top 8.96% on VDD and 8.83% on VSS at the slices' pins, fed at the bump plan (fails, in `tb/pending`) | slice-signoff-1, top-final-2 |
 | Power at TT | -- | slice 65.8 mW (51.4 mW in the memories); the top's power check passes | slice-signoff-1, top-final-2 |
 | Cells | slice 26,000, top 14,000 (plan) | slice 32,146, top 35,565 at synthesis; 44,556 and 96,997 routed | synth-1, top-final-2 |
 | Coverage | 90% of lines and branches | slice 99.5% and 98.2%, top 98.4% and 96.9% | CI |
@@ -114,6 +114,10 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   state ahead of the method call that updates it (the testbench passes values through output
   arguments), and the mutant flow's elaborated Verilog read a variable part-select write at offset
   0 (the tile-state RTL writes that field through a decode; `runs/bench_first_runs.rst`).
+- The top's static IR drop fails: 8.96% on VDD and 8.83% on VSS at the slices' pins against its
+  1.75% share. The top's M8 straps (0.544 um every 21.6 um) reach the slices' M5 pins through too
+  few via stacks; the grid over the slices must be widened, against the M6 tracks that each via
+  stack closes (design review IM-6).
 - The top has no whole sign-off run. A whole run with one job would spend about four hours in DRC
   (336 windows of the flat top), so the run with four jobs was stopped in DRC after every other
   check it had reached passed, and DRC and the remaining checks ran in two runs of their own on the
