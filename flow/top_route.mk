@@ -8,7 +8,7 @@ TOP_ROUTE_COMMON := flow/common/read_view.tcl flow/common/rc.tcl flow/peel_frc/s
 
 cts-peel_frc: $(TOP_LAYOUT)/6_cts.odb
 route-peel_frc: $(TOP_LAYOUT)/7_route.odb
-eco-peel_frc: $(TOP_LAYOUT)/8_eco_shift.odb
+eco-peel_frc: $(TOP_LAYOUT)/8_eco_last.odb
 final-peel_frc: $(TOP_LAYOUT)/final.gds
 
 $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/6_cts.sha,$(TOP_LAYOUT)/5_place.odb flow/peel_frc/cts.tcl $(TOP_ROUTE_COMMON)))
@@ -35,9 +35,17 @@ $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/8_eco_shift.sha,\
 $(TOP_LAYOUT)/8_eco_shift.odb: $(TOP_LAYOUT)/stamps/8_eco_shift.sha
 	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco_shift.log,$(TOP_ENV) ECO_MODE=shift)
 
+$(TOP_LAYOUT)/8_eco_shift.spef: $(TOP_LAYOUT)/8_eco_shift.odb ;
+
+# A last round repairs the functional mode again after the shift round's changes.
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/8_eco_last.sha,\
+  $(TOP_LAYOUT)/8_eco_shift.odb $(TOP_LAYOUT)/8_eco_shift.spef flow/peel_frc/eco.tcl $(TOP_ROUTE_COMMON)))
+$(TOP_LAYOUT)/8_eco_last.odb: $(TOP_LAYOUT)/stamps/8_eco_last.sha
+	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco_last.log,$(TOP_ENV) ECO_ROUND=last)
+
 # Fill, the final database, DEF and netlist, one SPEF a corner, and the GDS with the slice's layout.
 $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/final.sha,\
-  $(TOP_LAYOUT)/8_eco_shift.odb flow/peel_frc/final.tcl scripts/stream_gds.py $(TOP_SLICE_GDS) $(TOP_ROUTE_COMMON)))
+  $(TOP_LAYOUT)/8_eco_last.odb flow/peel_frc/final.tcl scripts/stream_gds.py $(TOP_SLICE_GDS) $(TOP_ROUTE_COMMON)))
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/stamps/final.sha
 	$(call layout,flow/peel_frc/final.tcl,$(TOP_LAYOUT)/logs/final.log,$(TOP_ENV) SLICE_GDS=$(TOP_SLICE_GDS))
 	grep -h '^stream_gds' $(TOP_LAYOUT)/logs/final.log

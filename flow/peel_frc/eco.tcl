@@ -1,13 +1,24 @@
 # MODE
 # The first round repairs the functional mode on the routed database. A second round repairs hold
 # in shift mode, where clk and pclk carry the one scan clock and paths between the core and APB
-# registers meet on one clock; the functional mode bounds those paths without a hold check.
+# registers meet on one clock; the functional mode bounds those paths without a hold check. A last
+# round (ECO_ROUND=last) repairs the functional mode again: the second round's hold cells and new
+# wires can take a setup path that the first left with 10 ps in hand below zero (-5.0 ps at SS on
+# an L2 response input, whose driver feeds both response registers, in the first route of the
+# 2.0 um M8 grid).
 set eco_mode func
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} {
   set eco_mode $::env(ECO_MODE)
 }
+set eco_round first
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
+  set eco_round $::env(ECO_ROUND)
+}
 set ::env(SIGNOFF_MODE) $eco_mode
-if {$eco_mode eq "func"} {
+if {$eco_mode eq "func" && $eco_round eq "last"} {
+  set eco_in 8_eco_shift
+  set eco_out 8_eco_last
+} elseif {$eco_mode eq "func"} {
   set eco_in 7_route
   set eco_out 8_eco
 } else {
