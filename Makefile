@@ -96,3 +96,13 @@ check-bump-plan: $(TOP_LAYOUT)/final.def scripts/bump_plan.py
 	diff signoff/peel_frc.bumps.toml build/checks/peel_frc.bumps.toml
 
 .PHONY: own-checks check-bump-plan
+
+# The slice fed only where the top's M8 straps cross its M5 pins, with the top's final grid: the
+# sign-off command's IR check alone, on a configuration generated from the two layouts.
+slice-feeds: $(TOP_LAYOUT)/final.def $(SLICE_BUILD)/views/frc_slice.lef scripts/slice_feed_points.py
+	mkdir -p build/checks
+	python3 scripts/slice_feed_points.py $(TOP_LAYOUT)/final.def $(SLICE_BUILD)/views/frc_slice.lef \
+	  build/checks/frc_slice_feeds.toml
+	$(SIGNOFF) run build/checks/frc_slice_feeds.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff/frc_slice_feeds
+
+.PHONY: slice-feeds

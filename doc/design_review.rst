@@ -282,7 +282,10 @@ section Results). "Open" marks a finding whose fix no run shows to hold yet.
        every 21.6 um. Fed at those 258 points, one slice reads 1.49% on VDD
        against its 0.75% share.
      - medium
-     - None yet. A denser M8 pitch over the slices, or wider slice straps,
-       must be weighed against the M6 tracks that each via stack closes.
-     - open: runs/ record: slice sign-off (the slice's IR with the top's
-       feed points)
+     - The top's M8 straps are 2.0 um wide with a pair every 7.2 um, so
+       the slices' straps are joined every 7.2 um; the stacks keep to seven
+       rows of cuts to spare the M6 tracks. Fed at those 774 VDD and 817 VSS
+       points, the north-west copy reads 0.52% on VDD and 0.65% on VSS.
+     - fixed: run slice-signoff-ir-feeds-2 (runs/ record: slice sign-off);
+       the other three copies, whose crossings lie at other offsets, were
+       not run

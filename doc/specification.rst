@@ -623,13 +623,36 @@ the farthest slice pin under about 2.2 ohm. We therefore plan for a bump
 pitch of 45 um or less, and the top's IR check places its supply sources on
 M9 at that pitch.
 
+The top's grid
+~~~~~~~~~~~~~~
+
+Bumps sit on the M9 straps (4.0 um wide, a VDD and a VSS strap every 22.5
+um). Rows of VDD and VSS bumps alternate every 22.5 um; along a row each rail
+has a bump every 45 um, and the next row of the same rail, 45 um away, is
+shifted by 22.5 um onto the straps between. The plan, 80 VDD and 77 VSS bumps
+with three feed points under each pad, is generated from the final grid and
+given to the IR check as its sources.
+
+M8 carries the current sideways from the M9 straps to the via stacks, so its
+straps are as wide as the technology allows, 2.0 um, with a VDD and a VSS
+strap every 7.2 um. The first grid, 0.544 um straps every 21.6 um, read 8.96%
+on VDD and 8.83% on VSS at the slices' pins (run top-signoff-rest), five
+times the top's share; most of it lay along the narrow M8 straps between the
+M9 straps. The stacks from M8 down to M5 keep to seven rows of cuts over the
+slices' M5 pins and three in the spine, because each stack closes the M6
+tracks under it. The tile-state banks, 4.5 mW each through their M4 bars, get
+their own M5 straps every 2.16 um, joined to the bars and to M8. Within 2.0
+um of a slice's port edge, the slices' placement halo, the spine holds no
+supply shape above M4, so that the router reaches every port pin from the
+spine.
+
 The slice's sign-off feeds it over all 43 of each supply's M5 pin straps and
 reads 0.62% on VSS and 0.40% on VDD at 65.8 mW (runs/ record: slice
 sign-off). In the top the straps are joined only where the top's M8 straps
-cross them, every 21.6 um. Fed at those 258 points, one slice reads 1.49% on
-VDD and 1.01% on VSS, so the drop along the straps between two via stacks
-falls in neither level's share as the checks are set up. This is an open
-item of the power plan (see the README).
+cross them. With the first grid (every 21.6 um, 258 points) one slice read
+1.49% on VDD against its 0.75% share; fed at the 774 VDD and 817 VSS
+crossings of the present grid, the north-west copy reads 0.52% on VDD and
+0.65% on VSS (run slice-signoff-ir-feeds-2), inside the slice's share.
 
 Scan
 ----

@@ -113,6 +113,7 @@ slice-signoff-r9            slack, electrical on the r9 DEF     FAIL (electrical
 slice-signoff-structure     structure                           PARTIAL, passed              1 min
 slice-signoff-final2        placement, routing, lvs, structure  PARTIAL, passed              7 min
 slice-signoff-ir-feeds      ir with the top's feed points       FAIL (1.49% on VDD)          18 min
+slice-signoff-ir-feeds-2    ir with the 7.2 um grid's points    PARTIAL, passed (0.65%)      16 min
 ==========================  ==================================  ===========================  ==========
 
 Timing, in ps, with extracted parasitics, 5% OCV and the 35 ps and 8 ps uncertainties. No path
@@ -174,7 +175,17 @@ Not run or unchecked
   points (a scratch configuration, slice-signoff-ir-feeds), the drop was 1.49% on VDD (10.4 mV at
   ``input4602``, near the south edge, whose strap ends are fed from one side only) and 1.01% on VSS.
   That drop lies between the top's via stacks, so it counts in neither level's figure as configured;
-  the other three copies see the crossings at other offsets and were not run.
+  the other three copies see the crossings at other offsets and were not run. With the top's
+  present grid (2.0 um M8 straps, a pair every 7.2 um) the same copy is fed at 774 VDD and 817 VSS
+  crossings, and run slice-signoff-ir-feeds-2 (``--only ir``) reads 0.518% on VDD (3.63 mV at
+  ``clkbuf_leaf_47_clk``) and 0.653% on VSS (4.57 mV at ``clkbuf_10_9__f_clk``), within the
+  slice's 0.75%::
+
+      PASS  ir           2 of 2 items passed, 958 s
+              note: static, with ideal supplies: VDD at the 774 points of power.sources; VSS at the 817 points of power.sources
+
+  Its configuration is a scratch file that adds those points to ``signoff/frc_slice.toml``; it is
+  not committed, and the points were taken from the top's grid before its final route.
 - Timing through the memories rests on their typical-only views with a 10% derate, so those paths
   are estimates.
 - Flat timing with the top, and the slice's Liberty views against sign-off's own timing, were not run.
