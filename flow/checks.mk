@@ -17,10 +17,10 @@ CHECK_MACRO_MODELS ?= $(sort $(wildcard models/fakeram*.v))
 CHECK_TIMEOUT ?= 600
 
 .PHONY: checks check-scan-frc_slice check-scan-peel_frc check-cells-frc_slice check-cells-peel_frc \
-        check-targets-frc_slice check-targets-peel_frc checks-selftest
+        check-targets-frc_slice check-targets-peel_frc check-ir-peel_frc checks-selftest
 
 checks: check-scan-frc_slice check-cells-frc_slice check-targets-frc_slice \
-        check-scan-peel_frc check-cells-peel_frc check-targets-peel_frc
+        check-scan-peel_frc check-cells-peel_frc check-targets-peel_frc check-ir-peel_frc
 
 # SCAN SHIFT
 # $(call scan_check,OUT_DIR,CHAINS,NETLISTS)
@@ -65,6 +65,24 @@ check-targets-peel_frc: $(VIEW_DIR)/removed.txt
 	  CHECK_LEVEL=peel_frc CHECK_DEF=$(CHECK_TOP_DEF) CHECK_VIEW=$(VIEW_DIR) CHECK_CHAINS=$(CHECK_TOP_CHAINS) \
 	  CHECK_BLOCK_LEF=$(CHECK_SLICE_LEF) CHECK_CHAIN_REPORT=$(CHECK_TOP_CHAIN_REPORT) timeout $(CHECK_TIMEOUT))
 	grep -h '^ok\|^FAIL\|^info\|^check_targets' $(CHECK_BUILD)/targets_peel_frc.log
+
+# TOP IR DROP
+# Stands in for the sign-off IR check at the top (see the README): the same bump plan, powers and
+# limit, with each slice's current spread over its supply pins. Reads the top's sign-off power report.
+CHECK_TOP_ODB ?= $(TOP_LAYOUT)/final.odb
+CHECK_TOP_POWER ?= build/signoff/peel_frc/power/instances.tsv
+CHECK_SLICE_REPORT ?= build/signoff/frc_slice/report.json
+CHECK_TOP_BUMPS ?= signoff/peel_frc.bumps.toml
+CHECK_TOP_IR_LIMIT ?= 1.75
+
+check-ir-peel_frc: $(VIEW_DIR)/removed.txt
+	rm -rf $(CHECK_BUILD)/ir_peel_frc
+	python3 scripts/checks/top_ir_inputs.py $(CHECK_TOP_POWER) $(CHECK_SLICE_REPORT) signoff/peel_frc.limits.toml \
+	  $(CHECK_TOP_BUMPS) $(CHECK_BUILD)/ir_peel_frc
+	$(call layout,scripts/checks/top_ir.tcl,$(CHECK_BUILD)/ir_peel_frc.log,\
+	  $(TOP_ENV) CHECK_DB=$(CHECK_TOP_ODB) CHECK_INPUTS=$(CHECK_BUILD)/ir_peel_frc CHECK_LIMIT=$(CHECK_TOP_IR_LIMIT) \
+	  timeout $(CHECK_TIMEOUT))
+	grep -h '^ok\|^FAIL\|^info\|^top_ir' $(CHECK_BUILD)/ir_peel_frc.log
 
 # SELF-TEST
 # Each check runs on a broken copy of its input and must fail there with the fault's own message.
@@ -112,3 +130,6 @@ checks-selftest: $(VIEW_DIR)/removed.txt
 	tclsh scripts/checks/break_copy.tcl move-slice $(CHECK_TOP_DEF) $(CHECK_SELFTEST)/moved_slice.def "u_slice1 2.5"
 	$(call check_expect_failure,check-targets-peel_frc,CHECK_TOP_DEF=$(CHECK_SELFTEST)/moved_slice.def,\
 	  $(CHECK_SELFTEST)/targets_moved_slice.log,^FAIL channel between u_slice0 and u_slice1,with a channel 2.5 um wider)
+	python3 scripts/checks/break_copy_bumps.py $(CHECK_TOP_BUMPS) $(CHECK_SELFTEST)/one_bump.toml
+	$(call check_expect_failure,check-ir-peel_frc,CHECK_TOP_BUMPS=$(CHECK_SELFTEST)/one_bump.toml,\
+	  $(CHECK_SELFTEST)/ir_one_bump.log,^FAIL drop/VDD,with one bump a rail)
