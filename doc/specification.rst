@@ -654,6 +654,16 @@ cross them. With the first grid (every 21.6 um, 258 points) one slice read
 crossings of the present grid, the north-west copy reads 0.52% on VDD and
 0.65% on VSS (run slice-signoff-ir-feeds-2), inside the slice's share.
 
+On the routed top (run top-final-3) the own IR check, which spreads each
+slice's current over the nodes of its supply pins, reads 1.30% on VDD and
+1.77% on VSS, both at port buffers in the spine's last logic rows beside the
+north slices, where the M1 and M2 rails reach an M5 strap only every 10.8 um.
+VSS misses the top's 1.75% by 0.02%, although with the slice's 0.65% the sum
+stays under 2.5%. The sign-off command draws each slice's current at one
+point of each of its pin straps and reads 3.77% there (run top-signoff-2);
+its figure for the spine's cells is 1.18% on VDD and 1.66% on VSS. Both are
+open items of the power plan (see the README).
+
 Scan
 ----
 

@@ -184,8 +184,10 @@ Not run or unchecked
       PASS  ir           2 of 2 items passed, 958 s
               note: static, with ideal supplies: VDD at the 774 points of power.sources; VSS at the 817 points of power.sources
 
-  Its configuration is a scratch file that adds those points to ``signoff/frc_slice.toml``; it is
-  not committed, and the points were taken from the top's grid before its final route.
+  Its configuration adds those points to ``signoff/frc_slice.toml``; ``make slice-feeds`` writes it
+  with ``scripts/slice_feed_points.py`` from the top's final DEF and runs the check. For this run
+  the points were taken from the top's grid stage, before routing; from the final DEF of run
+  top-final-3 the script gives the same 774 and 817 points.
 - Timing through the memories rests on their typical-only views with a 10% derate, so those paths
   are estimates.
 - Flat timing with the top, and the slice's Liberty views against sign-off's own timing, were not run.
