@@ -29,6 +29,9 @@ slice-signoff-2     frc_slice   3b1c86a                  sign-off     +81.2     
 top-final-1         peel_frc    2902407                  final        +7.3      0         +11.1      2,377        0        --            top_signoff
 top-final-2         peel_frc    9821d93                  final        +37.4     0         +10.8      2,411        0        --            top_signoff
 top-signoff-*       peel_frc    9821d93                  sign-off     +32.5     0         +10.9      --           0        --            top_signoff
+top-final-3         peel_frc    9ceb840                  final        +17.2     0         +11.2      3,528        0        --            top_signoff
+top-signoff-2       peel_frc    9ceb840                  sign-off     +11.5     0         +10.9      --           0        --            top_signoff
+clean-signoff       both        46df1f8                  rebuild      --        --        --         --           --       --            top_signoff
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
@@ -37,7 +40,9 @@ The top's overflow is in tracks over gcell edges, the slice's as the share of th
 From slice-signoff-1 on, timing is the sign-off command's, on its own extraction; top-final-1 gives
 the flow's final report on its own extraction, and the top's sign-off figures are in its record.
 Runs top-route-b1 to b6 used the earlier placement (102.6 um spine, no top scan) and are recorded
-for the stage scripts only.
+for the stage scripts only. Run top-signoff-2 had not ended when it was recorded (see its record);
+clean-signoff is ``make signoff`` in a fresh clone, which rebuilt both levels byte-identical and was
+stopped in the top's sign-off.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
 main figures of each level's recorded run, which the record check compares with every later run.

@@ -1,26 +1,252 @@
 Top to GDS and sign-off
 =======================
 
+Run top-final-3 is the top's layout of record: the placement, clock tree, routing, three ECO rounds
+and the finish to GDS by make on commit 9ceb840 (8 threads), on the slice views and GDS of run
+slice-signoff-1, with the power grid of commit 2e13a5d. Run top-signoff-2 is the whole sign-off run
+of that layout (``signoff run signoff/peel_frc.toml -j 8 --record``). The records of the earlier
+layout, top-final-2 with the first grid, follow under "Earlier layout".
+
+Power grid
+----------
+
+The first grid's IR check read 8.96% on VDD and 8.83% on VSS at the slices' pins against the top's
+1.75% (top-signoff-rest, below). An own analysis of that layout with laypnr's solver, at the same
+bump plan and powers, read 8.80% on VDD and put most of the drop along the 0.544 um M8 straps
+between the M9 straps, which carry the current sideways to the via stacks; trial grids on the same
+placement, analysed the same way, then chose the present one:
+
+==========================================================  ============  ===============
+M8 straps (a VDD and a VSS strap each pitch)                 VDD drop      worst point
+==========================================================  ============  ===============
+0.544 um every 21.6 um (first grid)                          8.80%         east slices
+2.0 um every 21.6 um                                         4.35%         east slices
+1.0 um every 10.8 um                                         2.43%         east slices
+2.0 um every 10.8 um                                         1.76%         east bank
+2.0 um every 7.2 um                                          1.15%         east bank
+2.0 um every 7.2 um, bank straps, staggered bump rows        1.04%         spine edge
+==========================================================  ============  ===============
+
+These trial figures are laypnr's, not sign-off's, and the trials were not routed; each rebuilt the
+grid on the placement of top-final-2. The trials of 2.0 um every 21.6 um and 1.0 um every 10.8 um
+were analysed before the flops' powers were read (11,325 flops at no power); the trial of 2.0 um
+every 10.8 um read 1.76% both with and without them. The present grid
+is the last row with three rows of cuts in the spine's stacks (``flow/peel_frc/pdn.tcl``). Its
+first trial route left 29 shorts between the router's wires and the slices' M5 pins, in line with
+spine straps that pdngen had lengthened to the port edge to reach an M8 strap there; the pdn
+stage now clears the 2.0 um band along each port edge of supply shapes above M4. A first version
+cleared 2.3 um and took the vias off the VSS rail of the last logic row, whose cells then read
+0.4 V on VSS in the own analysis; that was found before routing.
+
+Stages
+------
+
+===============  ======================================================  ==============  ==========
+Stage            Result                                                  Setup / hold    Run time
+===============  ======================================================  ==============  ==========
+3 power grid     315 supply shapes cleared from the port-edge bands,     --              1 s
+                 105 spine straps cut back
+6 clock tree     696 + 12 tree buffers from a root at the spine's        -58.7 / +8.1    4 min
+                 centre; 16 delay the APB tree; 5,803 hold cells
+7 route          21,853 buffers on global routes; 3,528 tracks over      +29.6 / -11.4   6 min
+                 the adjusted capacity; 0 router violations
+8 ECO, func      6,585 hold cells; 12,645 nets routed again              +29.5 / +11.2   1 min
+8 ECO, shift     2,022 hold cells; 4,055 nets routed again               met / met       1 min
+8 ECO, last      nothing failed, database passed on                      +17.2 / +11.2   1 min
+final            fill, database, DEF, netlist, SPEF per corner, GDS      +17.2 / +11.2   5 min
+===============  ======================================================  ==============  ==========
+
+Setup is at SS and hold at FF on the flow's own extraction (the shift round in shift mode); the
+whole chain from the power grid to the hand-off views took 10.5 minutes. The shift round's hold
+cells took the functional setup from +29.5 to +17.2 ps; on the first route of this grid the same
+round had taken it to -5.0 ps (an L2 response input whose driver feeds both response registers),
+which is why the last round exists. The routed top has 94,857 standard cells (10,658 um2).
+
+The clean-checkout build (``make signoff`` in a fresh clone of commit 46df1f8, see below) produced
+a final DEF and netlist byte-identical to this run's.
+
+Own checks on top-final-3
+-------------------------
+
+======================================  ====================================================================
+Check                                   Result
+======================================  ====================================================================
+``make check-scan-peel_frc``            126 chains shift a flush and a pattern, 38,353 flops, longest 388
+``make check-cells-peel_frc``           94,857 standard cells all in the approved view; SLVT 21.9% of instances
+``make check-targets-peel_frc``         four slices R0, MY, MX, R180; channels 10.584 um; spine 140.4 um;
+                                        ports on their edges; supplies on M8 and M9; chains as reported
+``make flat-timing``                    func and shift at SS and FF pass (see below)
+``make clock-report-peel_frc``          passes at SS and FF: each slice's mean register arrival lies 2.1 to
+                                        7.2 ps after its earliest launching top register at SS (1.2 to 7.2
+                                        at FF), within the 15 ps that the slice's input budgets assume
+``make check-bump-plan``                the committed bump plan is the final grid's
+``make check-ir-peel_frc``              FAIL: VDD 1.296% (9.07 mV at ``load_slew24859``), VSS 1.770%
+                                        (12.39 mV at ``rebuffer21071``) against 1.75%; see Sign-off
+``make slice-feeds``                    the slice fed at the 774 VDD and 817 VSS crossings of this grid
+                                        reads 0.518% and 0.653% against its 0.75% (slice-signoff-ir-feeds-2,
+                                        run on the grid before routing, whose crossings over the slice are
+                                        the final ones)
+======================================  ====================================================================
+
+Flat timing of top-final-3, worst slack in ps by path group (``make flat-timing``):
+
+=============  ==============  ==============  ==============  ==============
+Group          func SS setup   func FF hold    shift SS hold   shift FF hold
+=============  ==============  ==============  ==============  ==============
+into slices    +66.6           +60.5           +101.6          +60.6
+out of slices  +30.1           +35.9           +83.3           +35.9
+inside slices  +64.0           +8.2            +27.5           +8.2
+core_clk       +20.0           +11.2           --              --
+apb_clk        +3,961.0        +18.6           --              --
+scan_clk       --              --              +28.4           +11.2
+=============  ==============  ==============  ==============  ==============
+
+Sign-off
+--------
+
+Run top-signoff-2 is the whole sign-off run of top-final-3, started at 04:39 with eight jobs and
+``--record``, into ``build/signoff/peel_frc``. When this record was committed, four hours and ten
+minutes later, it had not ended: every check had reported except sdc, constrained, exceptions,
+clocks, routing, levels, goals and record. All that had reported passed, except IR drop:
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 98 s
+            note: cells inside frc_slice are not counted
+    PASS  structure    6 of 6 items passed, 112 s
+    PASS  design       14 of 14 items passed, 126 s
+    PASS  equiv        6 of 6 items passed, 207 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 121 more
+    PASS  bench        12 of 12 items passed, 216 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  coverage     3 of 3 items passed, 264 s
+            note: 1 points in constant functions, or in code that constants switch off, are not counted
+    PASS  rtl          6 of 6 items passed, 307 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 121 more
+    PASS  gatesim      16 of 16 items passed, 814 s
+    PASS  mutants      2 of 2 items passed, 1087 s
+            note: all: set aside by rule, without proof, and redrawn: 17. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+            note: survivor 11 (all): rtl/frc_apb_regs.sv:76: u_apb_regs.apb_penable stuck at 1 in '!apb_penable', in the logic of u_apb_regs.start
+            note: survivor 97 (control): rtl/frc_slice.sv:632: u_slice1.u_spill.ce stuck at 1
+    PASS  grid         7 of 7 items passed, 1834 s
+    PASS  crossings    8 of 8 items passed, 1911 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: static/u_slice*.evt_expand
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  placement    4 of 4 items passed, 2770 s
+    PASS  power        4 of 4 items passed, 3530 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: each frc_slice counts with the 65.82 mW of its own run
+            note: the power of fakeram_256x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  macros       11 of 11 items passed, 3667 s
+            note: fakeram_256x128 is not placed at this level, so its views were not compared
+            note: fakeram7_256x32 is not placed at this level, so its views were not compared
+            note: fakeram7_64x256 is not placed at this level, so its views were not compared
+    PASS  lvs          7 of 7 items passed, 4408 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: frc_slice
+    PASS  electrical   13 of 13 items passed, 5389 s
+            note: neither Liberty nor the SDC limits fanout
+    PASS  parasitics   3 of 3 items passed, 5394 s
+    PASS  slack        36 of 36 items passed, 5396 s
+            note: paths that touch fakeram_256x64 are estimates: the timing views are typical only
+            note: timed by the project's Liberty views as given, not flat: frc_slice
+    PASS  corners      17 of 17 items passed, 5399 s
+            note: SS takes the project's own build/view/lib/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz, build/view/lib/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz and 13 more as given
+            note: TT takes the project's own build/view/lib/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz, build/view/lib/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz and 13 more as given
+            note: FF takes the project's own build/view/lib/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz, build/view/lib/asap7sc7p5t_AO_RVT_FF_nldm_211120.lib.gz and 13 more as given
+            note: one set of RC rules serves the slow and the fast corner
+    FAIL  ir           0 of 2 items passed, 6358 s
+            fail drop/VDD: 3.7694 % (at most 1.75), 26.4 mV at u_slice1 (291.408, 353.16)
+            fail drop/VSS: 3.0054 % (at most 1.75), 21 mV at u_slice2 (93.96, 74.525)
+            note: static, with ideal supplies: VDD at the 240 points of power.sources; VSS at the 231 points of power.sources
+    PASS  drc          3 of 3 items passed, 8508 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
+            note: the deck ran on 336 of the die's 1677 windows; --seed draws others
+            note: 146332 markers lie in 13 rules that stock blocks break too, and are not judged
+
+What was still running:
+
+- The constraint audit of shift mode (sdc, constrained and exceptions wait for it, and the clock
+  and record checks had not reported either). The audit of functional mode took 84 minutes for the
+  top's 4,558 ports; the shift-mode audit, started at 07:51, had written 84 ports' results after 40
+  minutes. In shift mode one scan clock stands on ``clk`` and ``pclk`` and every port is timed
+  against it, which the audit works through port by port far more slowly; why was not found.
+- The routing check, which runs the router's checker afresh in tiles and then checks the markers
+  of a tile again in narrower strips, since a bare check also reports false markers at its tiles'
+  edges. Tile 17 had reported 36 to 75 markers in four such passes (minimum width and
+  spacing on M3 and M5, several of them on one line at x = 239.95 um), and the script of a fifth
+  pass was written but had not started. The flow's router ended every stage with no violation.
+
+With no verdict, nothing was recorded in ``signoff.csv`` for the top.
+
+Timing of top-signoff-2, worst slack over all path groups in ps (the slack check's reports):
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup WNS    Hold WNS
+=====  ======  ===========  ==========
+func   SS      +11.5        +28.1
+func   TT      +147.8       +18.2
+func   FF      +220.0       +10.9
+shift  SS      +6,987.9     +28.1
+shift  TT      +7,289.9     +18.2
+shift  FF      +7,464.3     +11.0
+=====  ======  ===========  ==========
+
+The IR check fails at the slices, whose current its solver draws at one point of each of a
+slice's 44 M5 pin straps, on the slice's centre line (y = 353.16 um for the north pair, 74.52 um
+for the south): in its current report the M5 segments next to that line carry up to 1.33 mA, and
+the 774 via stacks over a slice a median of 2 uA each, so the drop lies along the 0.12 um pin
+straps, inside the slice. Its worst spine cells read 1.18% on VDD (``load_slew25199``) and 1.66%
+on VSS (``load_slew24945``). Both misses stand in ``tb/pending`` as 'tool:' rows, and
+``make check-ir-peel_frc`` stands in: with the same bump plan and powers, laypnr's solver spreads a
+slice's current over the 774 stacks (a median of 45 uA each, at most 94 uA, and at most 71 uA in an
+M5 segment), and reads 1.296% on VDD and 1.770% on VSS, which fails by 0.02%, at port buffers in
+the spine's last rows beside the north slices.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=4 LAYOUT_THREADS=4`` ran in a fresh clone of commit 46df1f8 (run
+clean-signoff), beside top-signoff-2. It synthesized and laid out both levels, and the top's final
+DEF and netlist came out byte-identical to top-final-3's (the slice's final DEF too; the GDS files
+differ in their time stamps). The slice's sign-off in that run passed (``SIGNOFF PASS frc_slice: 27
+passed``; the lock check has nothing to compare outside this machine's project folder). Its sign-off of the top, with four jobs,
+had passed every check up to corners (lock excepted) when it was stopped at this record's commit,
+and the rest of ``make signoff`` (the top's remaining checks and the own checks) did not run in
+it; the own checks ran on the layout of record in this folder, as listed above.
+
+
+Earlier layout
+--------------
+
 Run top-final-2 takes the top from the placement of run top-groute-h (140.4 um spine, 30 scan
 chains) through the clock tree, routing, two ECO rounds and the finish to GDS, by make on commit
 9821d93, 8 threads, on the slice views and GDS of run slice-signoff-1. Run top-final-1 was the same
 chain before two fixes that sign-off and flat timing called for; both are described below.
 
 Stages
-------
+~~~~~~
 
-===============  ======================================================  ============  ==========
-Stage            Result                                                  Setup / hold  Run time
-===============  ======================================================  ============  ==========
-6 clock tree     807 tree buffers from a root at the spine's centre;     -85.6 / +7.5  2 min
+===============  ======================================================  ==============  ==========
+Stage            Result                                                  Setup / hold    Run time
+===============  ======================================================  ==============  ==========
+6 clock tree     807 tree buffers from a root at the spine's centre;     -85.6 / +7.5    2 min
                  16 buffers delay the APB tree; 5,915 hold cells
-7 route          21,789 buffers on global routes; 2,411 tracks over      +39.0 / -19.2 1.5 min
+7 route          21,789 buffers on global routes; 2,411 tracks over      +39.0 / -19.2   1.5 min
                  the adjusted capacity, all with free tracks;
                  0 router violations after 47 s of detailed routing
-8 ECO, func      7,129 hold cells; 13,092 nets routed again              met / met     1 min
-8 ECO, shift     3,857 hold cells; 7,732 nets routed again               met / met     1 min
-final            fill, database, DEF, netlist, SPEF per corner, GDS      +37.4 / +10.8 5 min
-===============  ======================================================  ============  ==========
+8 ECO, func      7,129 hold cells; 13,092 nets routed again              met / met       1 min
+8 ECO, shift     3,857 hold cells; 7,732 nets routed again               met / met       1 min
+final            fill, database, DEF, netlist, SPEF per corner, GDS      +37.4 / +10.8   5 min
+===============  ======================================================  ==============  ==========
 
 Setup is at SS and hold at FF on the flow's own extraction, with the test controls held as
 sign-off holds them in functional mode. The final report of the flow:
@@ -38,7 +264,7 @@ banks, like the slice's memories, have no layout in the platform and stay empty 
 sign-off reads as black boxes with their LEF pins.
 
 Fixes between top-final-1 and top-final-2
------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 **Shift-mode hold.** In shift mode ``clk`` and ``pclk`` carry the one scan clock. Flat timing of a
 trial route found the APB tree 525 ps shorter than the core tree and 108 paths between the two
@@ -57,7 +283,7 @@ through buffers alone, through a buffer beside the bank. The west bank's nearest
 driven from 180 um away, and its wire has no slew miss.
 
 Own checks on top-final-2
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======================================  ====================================================================
 Check                                   Result
@@ -91,7 +317,7 @@ report failed on ``u_slice1``'s launch offset (16.8 ps at SS).
 
 
 Sign-off
---------
+~~~~~~~~
 
 The whole run of top-final-2 (top-signoff-1, ``-j 4``) passed every check that it reached in 58
 minutes, but its DRC works through 336 windows of the flat top, about three at a time and two

@@ -9,14 +9,16 @@ cell view, on a 900 MHz core clock and a 100 MHz asynchronous APB clock.
 
 ![The routed top: four slices around the spine](runs/peel_frc_final.png)
 
-The picture is the routed top of run top-final-2 (385.56 x 427.68 um), drawn by
+The picture is the routed top of run top-final-3 (385.56 x 427.68 um), drawn by
 `flow/peel_frc/picture.tcl` from the final DEF without the supply straps; the top's M6 and M7 wires
 cover the slices, and the spine between them holds the top's logic.
 
 **The slice is signed off; the top is not.** The slice passes a whole sign-off run (SIGNOFF PASS,
-run slice-signoff-2). The top is routed to GDS with no router violation and meets setup and hold at
-every corner in both modes, but its checks ran in three runs of their own rather than one whole run
-(`runs/top_signoff.rst`), and the open items are listed below.
+run slice-signoff-2). The top's whole sign-off run top-signoff-2 (`runs/top_signoff.rst`) had not
+ended when this was committed: every check that had reported passed except IR drop, which stands
+in `tb/pending` with a reason starting 'tool:' (the command draws each slice's current at one
+point of each pin strap), and the own check that stands in for it misses by 0.02% on VSS. The
+sdc, constrained, exceptions, clocks, routing, levels and record checks had not reported.
 
 ## Targets and results
 
@@ -26,25 +28,25 @@ Figures name the run in `runs/` that made them, and the runs table there gives e
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +37.4 ps (flow), flat +41.3 ps; top +32.5 ps (sign-off, slack check passes) | slice-signoff-1, top-final-2 |
-| Hold | at FF | slice +7.8 ps (sign-off); top +10.8 ps (flow); flat inside the slices +8.2 ps; top +10.9 ps (sign-off) | slice-signoff-1, top-final-2 |
-| Shift mode | setup and hold at 10 ns | both levels met in sign-off; top flat hold +26.0 ps at SS and +8.2 ps at FF | slice-signoff-1, top-final-2 |
-| Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top 0 router violations; top LVS passes and DRC passes on the 336 of 1,677 windows that the command draws | slice-signoff-1, top-final-2 |
+| Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +11.5 ps (sign-off), +17.2 ps (flow), flat +20.0 ps | slice-signoff-1, top-signoff-2, top-final-3 |
+| Hold | at FF | slice +7.8 ps (sign-off); top +10.9 ps (sign-off), +11.2 ps (flow); flat inside the slices +8.2 ps | slice-signoff-1, top-signoff-2, top-final-3 |
+| Shift mode | setup and hold at 10 ns | both levels met in sign-off; top flat hold +27.5 ps at SS and +8.2 ps at FF | slice-signoff-1, top-signoff-2, top-final-3 |
+| Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top 0 router violations in the flow (the sign-off routing check had not reported), LVS passes, DRC passes on the 336 of 1,677 windows that the command draws | slice-signoff-1, top-signoff-2 |
 | Throughput | at least 1,980 quads per 1,000 cycles | 2,000 on both workload patterns | CI (test=workload) |
 | Depth-return bus | exactly 3 register stages | checked on every beat of every testbench run | CI |
 | Update to next quad | within 4 cycles of the bank read | 3 cycles; RTL assertions and the testbench | CI |
-| Port budgets, modes, crossings | export 500, L2 610, depth 445, APB 5000 ps | sign-off sdc, constrained and crossings checks pass at the slice; at the top crossings pass, and the sdc, constrained and exceptions checks had not reported when this was written | slice-signoff-1, top-final-2 |
+| Port budgets, modes, crossings | export 500, L2 610, depth 445, APB 5000 ps | sign-off sdc, constrained and crossings checks pass at the slice; at the top crossings pass, and the sdc, constrained and exceptions checks had not reported | slice-signoff-1, top-signoff-2 |
 | Starting utilisation | 52% per slice | 51.6% (58.2% routed) | slice-signoff-1 |
-| Channels between slices | at most 12 um | 10.584 um | top-final-2 |
-| Routing layers | slices M1-M5, top to M7, power M8 and M9 | sign-off routing check at the slice; at the top the routing check had not reported when this was written | slice-signoff-1, top-final-2 |
-| Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains, longest 388; all 126 shift in simulation | top-final-2 |
-| SLVT share | at most 28% per level | slice 4.2%, top 20.2% of instances | slice-signoff-1, top-final-2 |
-| Static IR drop | 2.5% (0.75% slice, 1.75% top) | slice 0.62% fed over its M5 straps (1.49% fed where the top's M8 crosses them, open); top 8.96% on VDD and 8.83% on VSS at the slices' pins, fed at the bump plan (fails, in `tb/pending`) | slice-signoff-1, top-final-2 |
-| Power at TT | -- | slice 65.8 mW (51.4 mW in the memories); the top's power check passes | slice-signoff-1, top-final-2 |
-| Cells | slice 26,000, top 14,000 (plan) | slice 32,146, top 35,565 at synthesis; 44,556 and 96,997 routed | synth-1, top-final-2 |
+| Channels between slices | at most 12 um | 10.584 um | top-final-3 |
+| Routing layers | slices M1-M5, top to M7, power M8 and M9 | sign-off routing check at the slice; at the top it had not reported | slice-signoff-1, top-signoff-2 |
+| Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains, longest 388; all 126 shift in simulation | top-final-3 |
+| SLVT share | at most 28% per level | slice 4.2%, top 21.9% of instances | slice-signoff-1, top-final-3 |
+| Static IR drop | 2.5% (0.75% slice, 1.75% top) | slice 0.62% fed over its M5 straps, 0.65% fed only at the top's via stacks; top sign-off 3.77% on VDD and 3.01% on VSS at the slices' pins (pending, 'tool:'), 1.18% and 1.66% at the spine's cells; own check 1.30% on VDD and 1.77% on VSS (fails) | slice-signoff-1, slice-signoff-ir-feeds-2, top-signoff-2, top-final-3 |
+| Power at TT | -- | slice 65.8 mW (51.4 mW in the memories); the top's power check passes; 306.6 mW for the block from its instance report with the slices' own 65.8 mW and the banks' configured figures | slice-signoff-1, top-signoff-2 |
+| Cells | slice 26,000, top 14,000 (plan) | slice 32,146, top 35,565 at synthesis; 44,556 and 94,857 routed | synth-1, top-final-3 |
 | Coverage | 90% of lines and branches | slice 99.5% and 98.2%, top 98.4% and 96.9% | CI |
 | Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100% (95% without the slice-level bench); top 96.7% and 95% | CI |
-| Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | every routed cell of both levels is in the view | top-final-2 |
+| Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | every routed cell of both levels is in the view | top-final-3 |
 | Four-state reset | no control output unknown after reset | both levels, RTL and netlists | CI |
 
 RTL freeze is declared at commit 04fb5cc; the specification (Sizes and margins, RTL freeze) gives
@@ -82,11 +84,16 @@ at any time.
 - `make signoff` builds the slice and then the top from RTL to GDS and their hand-off views (GDS,
   LEF, Liberty per corner, netlist, SPEF, SDC under `build/*/handoff`), runs the sign-off command at
   both levels, and then the own checks: scan shift through every chain, approved cells and SLVT
-  share, the targets that sign-off does not measure, flat timing across the hierarchy, clock
-  arrivals, the bump plan, the four-state reset check, and the self-test of each, which shows it
-  failing on a broken input. On this machine the layout takes about 45 minutes and the two
-  sign-off runs about three hours. It has not been run end to end from a clean checkout; the
-  stages were run by make one level at a time.
+  share, the targets that sign-off does not measure, the top's IR drop with the slices' current
+  spread over their pins, flat timing across the hierarchy, clock arrivals, the bump plan, the
+  four-state reset check, and the self-test of each, which shows it failing on a broken input. On
+  this machine the layout takes about 45 minutes, the slice's sign-off about 80 minutes and the
+  top's about four hours with eight jobs. A run of `make signoff` in a fresh clone of
+  commit 46df1f8 rebuilt both levels, with the top's final DEF and netlist byte-identical to those
+  of run top-final-3, and the slice's sign-off passed; it was stopped in the top's sign-off when
+  this was committed (`runs/top_signoff.rst`, Clean checkout).
+- `make slice-feeds` runs the sign-off command's IR check on the slice fed only where the top's
+  final M8 straps cross its pins (design review IM-6).
 - `make unit` runs the unit and smoke testbenches alone; `make model` runs the two Murphi models
   (needs the `rumur` package; outside CI).
 
@@ -94,32 +101,36 @@ at any time.
 
 The items that sign-off still fails stand in `tb/pending` with their figures. Beyond those:
 
-- The slice's IR check feeds it over whole M5 pin straps and reads 0.62%; fed only where the top's
-  M8 straps cross them (every 21.6 um), one slice reads 1.49% on VDD against its 0.75% share. A
-  denser M8 pitch over the slices must be weighed against the M6 tracks that each via stack closes
-  (design review IM-6, `runs/slice_signoff.rst`).
+- IR drop at the top. The sign-off command reads 3.77% on VDD and 3.01% on VSS against the top's
+  1.75%, at the slices: its solver draws each slice's 94 mA at one point of each of the slice's 44
+  M5 pin straps, on the slice's centre line, so the current runs along the 0.12 um straps (about
+  3.9 ohm/um) from the top's via stacks, every 7.2 um. That drop lies inside the slice, whose own
+  check counts it from its pins (0.65% with the slice fed only at those stacks,
+  slice-signoff-ir-feeds-2). Both rows stand in `tb/pending` with reasons starting 'tool:'. The
+  command's figure for the spine's cells is 1.18% and 1.66%. The own check that stands in,
+  `make check-ir-peel_frc` (laypnr's solver, which spreads a slice's current over the nodes of its
+  pins, at the same bump plan and powers), reads 1.30% on VDD and fails VSS at 1.77%, at port
+  buffers in the spine's last rows beside the north slices, where the rails reach an M5 strap only
+  every 10.8 um. A trial with the spine's M5 straps every 5.4 um routed with no router violation
+  and +10.4 ps of setup after the ECO rounds at the flow's view, but was not signed off.
 - The memories have no layout in the platform, so the GDS holds them as empty cells and DRC and LVS
   take them as black boxes; their timing rests on typical-only views with a 10% derate, and power
   and IR drop count only their Liberty and configured figures.
-- The top's routing repair buffers about 21,800 long nets in the spine on the global routes,
-  although only a few break a limit; the routed top has 96,997 cells against 35,565 synthesized.
+- The top's routing repair puts 21,853 buffers on about 20,800 long nets in the spine on the global routes,
+  although only a few break a limit; the routed top has 94,857 cells against 35,565 synthesized.
+- The top's setup margin at SS is thin: +11.5 ps in sign-off, +17.2 ps in the flow's view. The
+  shift-mode ECO round's hold cells took 12 ps of it.
 - Surviving mutants change nothing the specification defines: at the top a PREADY condition
   reachable only through an illegal APB setup phase and a stuck spill chip enable; in the slice a
   clock gate's test enable and an earlier pointer-bank read with the same data. The fill-ready
   survivor is caught by the slice-level bench `tb/frc_slice_rx_tb.sv`, which sign-off runs as an
   extra bench and does not count at a release (there the slice's control figure is 95%).
-- `make signoff` has not been run end to end from a clean checkout; each level's chain was run by
-  make, and each sign-off run is recorded in `runs/`.
 - Two open-tool faults are worked around, not waived: the sign-off simulator moved a copy of class
   state ahead of the method call that updates it (the testbench passes values through output
   arguments), and the mutant flow's elaborated Verilog read a variable part-select write at offset
   0 (the tile-state RTL writes that field through a decode; `runs/bench_first_runs.rst`).
-- The top's static IR drop fails: 8.96% on VDD and 8.83% on VSS at the slices' pins against its
-  1.75% share. The top's M8 straps (0.544 um every 21.6 um) reach the slices' M5 pins through too
-  few via stacks; the grid over the slices must be widened, against the M6 tracks that each via
-  stack closes (design review IM-6).
-- The top has no whole sign-off run. A whole run with one job would spend about four hours in DRC
-  (336 windows of the flat top), so the run with four jobs was stopped in DRC after every other
-  check it had reached passed, and DRC and the remaining checks ran in two runs of their own on the
-  same layout (`runs/top_signoff.rst`). The top's DRC judges the 336 of 1,677 windows that the
-  command draws.
+- The top's DRC judges the 336 of 1,677 windows that the command draws; another seed draws others.
+- The top's whole sign-off run had not ended at the commit: its constraint audit of shift mode
+  works through the 4,558 ports far more slowly than that of functional mode (84 ports in 40
+  minutes, against all of them in 84 minutes), and its routing check was re-checking one tile's
+  markers. `make signoff` has not run to its end from a clean checkout.
