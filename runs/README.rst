@@ -40,7 +40,7 @@ The top's overflow is in tracks over gcell edges, the slice's as the share of th
 From slice-signoff-1 on, timing is the sign-off command's, on its own extraction; top-final-1 gives
 the flow's final report on its own extraction, and the top's sign-off figures are in its record.
 Runs top-route-b1 to b6 used the earlier placement (102.6 um spine, no top scan) and are recorded
-for the stage scripts only. Run top-signoff-2 had not ended when it was recorded (see its record);
+for the stage scripts only. Run top-signoff-2 is a whole run that failed on IR drop alone (see its record);
 clean-signoff is ``make signoff`` in a fresh clone, which rebuilt both levels byte-identical and was
 stopped in the top's sign-off.
 

@@ -104,10 +104,12 @@ scan_clk       --              --              +28.4           +11.2
 Sign-off
 --------
 
-Run top-signoff-2 is the whole sign-off run of top-final-3, started at 04:39 with eight jobs and
-``--record``, into ``build/signoff/peel_frc``. When this record was committed, four hours and ten
-minutes later, it had not ended: every check had reported except sdc, constrained, exceptions,
-clocks, routing, levels, goals and record. All that had reported passed, except IR drop:
+Run top-signoff-2 is the whole sign-off run of top-final-3, started with eight jobs and
+``--record``, into ``build/signoff/peel_frc``. It ran for 4 hours 17 minutes and ended
+``SIGNOFF FAIL`` on IR drop alone: the other 28 checks passed, DRC on the 336 of 1,677 windows that
+the command draws. The IR rows were not on the pending list when the run started (they were added
+while it ran, once the cause was found), so the miss counts as a failure here; with the rows the
+same results give ``SIGNOFF OPEN``. The run wrote the top's figures into ``signoff.csv``.
 
 ::
 
@@ -171,21 +173,24 @@ clocks, routing, levels, goals and record. All that had reported passed, except 
             note: black boxes with no layout, taken as their LEF pins: fakeram_256x64
             note: the deck ran on 336 of the die's 1677 windows; --seed draws others
             note: 146332 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  exceptions   3 of 3 items passed, 14686 s
+    PASS  clocks       13 of 13 items passed, 14688 s
+    PASS  sdc          21 of 21 items passed, 14708 s
+    PASS  constrained  19 of 19 items passed, 14721 s
+    PASS  routing      6 of 6 items passed, 15402 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_quads_per_kcycle=2000 bench_quads_per_kcycle_interleaved=2000 bench_quads_per_kcycle_paired=2000 bench_cycles=10047 synth_cells=35559 die_area_um2=1.649e+05 core_area_um2=1.649e+05 cell_area_um2=10658 wire_length_um=2.4843e+06 power_mw=306.63 period_ns=1.11 setup_slack_ns=0.011458 hold_slack_ns=0.010867 timed_endpoints=36868 exceptions=12 excepted_endpoints=218 max_delays_ns=11.11
+    SIGNOFF FAIL peel_frc (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-What was still running:
-
-- The constraint audit of shift mode (sdc, constrained and exceptions wait for it, and the clock
-  and record checks had not reported either). The audit of functional mode took 84 minutes for the
-  top's 4,558 ports; the shift-mode audit, started at 07:51, had written 84 ports' results after 40
-  minutes. In shift mode one scan clock stands on ``clk`` and ``pclk`` and every port is timed
-  against it, which the audit works through port by port far more slowly; why was not found.
-- The routing check, which runs the router's checker afresh in tiles and then checks the markers
-  of a tile again in narrower strips, since a bare check also reports false markers at its tiles'
-  edges. Tile 17 had reported 36 to 75 markers in four such passes (minimum width and
-  spacing on M3 and M5, several of them on one line at x = 239.95 um), and the script of a fifth
-  pass was written but had not started. The flow's router ended every stage with no violation.
-
-With no verdict, nothing was recorded in ``signoff.csv`` for the top.
+The slow parts were the constraint audits (sdc, constrained, exceptions): the functional one took
+84 minutes for the top's 4,558 ports and the shift-mode one about 3 hours, and the routing check,
+which runs the router's checker afresh in tiles and checks a tile's markers again in narrower
+strips, since a bare check also reports false markers at its tiles' edges; tile 17 needed five
+passes (36 to 75 markers in the first four) before the check passed.
 
 Timing of top-signoff-2, worst slack over all path groups in ps (the slack check's reports):
 
@@ -219,9 +224,9 @@ clean-signoff), beside top-signoff-2. It synthesized and laid out both levels, a
 DEF and netlist came out byte-identical to top-final-3's (the slice's final DEF too; the GDS files
 differ in their time stamps). The slice's sign-off in that run passed (``SIGNOFF PASS frc_slice: 27
 passed``; the lock check has nothing to compare outside this machine's project folder). Its sign-off of the top, with four jobs,
-had passed every check up to corners (lock excepted) when it was stopped at this record's commit,
-and the rest of ``make signoff`` (the top's remaining checks and the own checks) did not run in
-it; the own checks ran on the layout of record in this folder, as listed above.
+had passed the 18 checks that had reported when it was stopped, after about two and a half hours, at this
+record's commit; the rest of ``make signoff`` (the top's remaining checks and the own checks) did
+not run in it. The own checks ran on the layout of record in this folder, as listed above.
 
 
 Earlier layout

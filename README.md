@@ -14,11 +14,10 @@ The picture is the routed top of run top-final-3 (385.56 x 427.68 um), drawn by
 cover the slices, and the spine between them holds the top's logic.
 
 **The slice is signed off; the top is not.** The slice passes a whole sign-off run (SIGNOFF PASS,
-run slice-signoff-2). The top's whole sign-off run top-signoff-2 (`runs/top_signoff.rst`) had not
-ended when this was committed: every check that had reported passed except IR drop, which stands
-in `tb/pending` with a reason starting 'tool:' (the command draws each slice's current at one
-point of each pin strap), and the own check that stands in for it misses by 0.02% on VSS. The
-sdc, constrained, exceptions, clocks, routing, levels and record checks had not reported.
+run slice-signoff-2). The top's whole sign-off run top-signoff-2 (`runs/top_signoff.rst`) passed 28
+checks and failed IR drop alone, at the slices: the command draws each slice's current at one
+point of each of its pin straps. The IR rows now stand in `tb/pending` with reasons starting
+'tool:', and the own check that stands in for them misses by 0.02% on VSS (see the open items).
 
 ## Targets and results
 
@@ -31,18 +30,18 @@ Figures name the run in `runs/` that made them, and the runs table there gives e
 | Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +11.5 ps (sign-off), +17.2 ps (flow), flat +20.0 ps | slice-signoff-1, top-signoff-2, top-final-3 |
 | Hold | at FF | slice +7.8 ps (sign-off); top +10.9 ps (sign-off), +11.2 ps (flow); flat inside the slices +8.2 ps | slice-signoff-1, top-signoff-2, top-final-3 |
 | Shift mode | setup and hold at 10 ns | both levels met in sign-off; top flat hold +27.5 ps at SS and +8.2 ps at FF | slice-signoff-1, top-signoff-2, top-final-3 |
-| Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top 0 router violations in the flow (the sign-off routing check had not reported), LVS passes, DRC passes on the 336 of 1,677 windows that the command draws | slice-signoff-1, top-signoff-2 |
+| Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top routing check passes (0 router violations), LVS passes, DRC passes on the 336 of 1,677 windows that the command draws | slice-signoff-1, top-signoff-2 |
 | Throughput | at least 1,980 quads per 1,000 cycles | 2,000 on both workload patterns | CI (test=workload) |
 | Depth-return bus | exactly 3 register stages | checked on every beat of every testbench run | CI |
 | Update to next quad | within 4 cycles of the bank read | 3 cycles; RTL assertions and the testbench | CI |
-| Port budgets, modes, crossings | export 500, L2 610, depth 445, APB 5000 ps | sign-off sdc, constrained and crossings checks pass at the slice; at the top crossings pass, and the sdc, constrained and exceptions checks had not reported | slice-signoff-1, top-signoff-2 |
+| Port budgets, modes, crossings | export 500, L2 610, depth 445, APB 5000 ps | sign-off sdc, constrained and crossings checks pass at the slice; at the top these and the exceptions check pass | slice-signoff-1, top-signoff-2 |
 | Starting utilisation | 52% per slice | 51.6% (58.2% routed) | slice-signoff-1 |
 | Channels between slices | at most 12 um | 10.584 um | top-final-3 |
-| Routing layers | slices M1-M5, top to M7, power M8 and M9 | sign-off routing check at the slice; at the top it had not reported | slice-signoff-1, top-signoff-2 |
+| Routing layers | slices M1-M5, top to M7, power M8 and M9 | sign-off routing check at both levels | slice-signoff-1, top-signoff-2 |
 | Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains, longest 388; all 126 shift in simulation | top-final-3 |
 | SLVT share | at most 28% per level | slice 4.2%, top 21.9% of instances | slice-signoff-1, top-final-3 |
 | Static IR drop | 2.5% (0.75% slice, 1.75% top) | slice 0.62% fed over its M5 straps, 0.65% fed only at the top's via stacks; top sign-off 3.77% on VDD and 3.01% on VSS at the slices' pins (pending, 'tool:'), 1.18% and 1.66% at the spine's cells; own check 1.30% on VDD and 1.77% on VSS (fails) | slice-signoff-1, slice-signoff-ir-feeds-2, top-signoff-2, top-final-3 |
-| Power at TT | -- | slice 65.8 mW (51.4 mW in the memories); the top's power check passes; 306.6 mW for the block from its instance report with the slices' own 65.8 mW and the banks' configured figures | slice-signoff-1, top-signoff-2 |
+| Power at TT | -- | slice 65.8 mW (51.4 mW in the memories); 306.6 mW for the block at the top's sign-off, each slice counted at its own 65.8 mW | slice-signoff-1, top-signoff-2 |
 | Cells | slice 26,000, top 14,000 (plan) | slice 32,146, top 35,565 at synthesis; 44,556 and 94,857 routed | synth-1, top-final-3 |
 | Coverage | 90% of lines and branches | slice 99.5% and 98.2%, top 98.4% and 96.9% | CI |
 | Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100% (95% without the slice-level bench); top 96.7% and 95% | CI |
@@ -88,10 +87,10 @@ at any time.
   spread over their pins, flat timing across the hierarchy, clock arrivals, the bump plan, the
   four-state reset check, and the self-test of each, which shows it failing on a broken input. On
   this machine the layout takes about 45 minutes, the slice's sign-off about 80 minutes and the
-  top's about four hours with eight jobs. A run of `make signoff` in a fresh clone of
+  top's about four and a quarter hours with eight jobs. A run of `make signoff` in a fresh clone of
   commit 46df1f8 rebuilt both levels, with the top's final DEF and netlist byte-identical to those
-  of run top-final-3, and the slice's sign-off passed; it was stopped in the top's sign-off when
-  this was committed (`runs/top_signoff.rst`, Clean checkout).
+  of run top-final-3, and the slice's sign-off passed; it was stopped in the top's sign-off
+  (`runs/top_signoff.rst`, Clean checkout).
 - `make slice-feeds` runs the sign-off command's IR check on the slice fed only where the top's
   final M8 straps cross its pins (design review IM-6).
 - `make unit` runs the unit and smoke testbenches alone; `make model` runs the two Murphi models
@@ -130,7 +129,6 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   arguments), and the mutant flow's elaborated Verilog read a variable part-select write at offset
   0 (the tile-state RTL writes that field through a decode; `runs/bench_first_runs.rst`).
 - The top's DRC judges the 336 of 1,677 windows that the command draws; another seed draws others.
-- The top's whole sign-off run had not ended at the commit: its constraint audit of shift mode
-  works through the 4,558 ports far more slowly than that of functional mode (84 ports in 40
-  minutes, against all of them in 84 minutes), and its routing check was re-checking one tile's
-  markers. `make signoff` has not run to its end from a clean checkout.
+- `make signoff` has not run to its end from a clean checkout: in a fresh clone it rebuilt both
+  levels byte-identical and passed the slice's sign-off, and was stopped in the top's sign-off,
+  which takes over four hours (`runs/top_signoff.rst`, Clean checkout).
