@@ -108,8 +108,8 @@ Run top-signoff-2 is the whole sign-off run of top-final-3, started with eight j
 ``--record``, into ``build/signoff/peel_frc``. It ran for 4 hours 17 minutes and ended
 ``SIGNOFF FAIL`` on IR drop alone: the other 28 checks passed, DRC on the 336 of 1,677 windows that
 the command draws. The IR rows were not on the pending list when the run started (they were added
-while it ran, once the cause was found), so the miss counts as a failure here; with the rows the
-same results give ``SIGNOFF OPEN``. The run wrote the top's figures into ``signoff.csv``.
+while it ran, once the cause was found), so the miss counts as a failure here; by the command's rules a run with
+the rows would end ``SIGNOFF OPEN`` on the same results, which was not run. The run wrote the top's figures into ``signoff.csv``.
 
 ::
 
