@@ -21,12 +21,15 @@ define synthesize
 	grep -h 'FLOW-040' $(2)/synth.log | tail -1
 endef
 
+# Settings that only laypnr takes, sourced by the stage scripts at named points.
+LAYOUT_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+
 # $(call layout,SCRIPT,LOG[,VARIABLES])
 # Runs one stage script of the layout flow with VARIABLES in its environment; the script reads
 # and writes its own databases.
 define layout
 	mkdir -p $(dir $(2))
-	$(3) $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 \
+	LAYOUT_HOOKS=tools/hooks $(3) $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1 \
 	  || { tail -40 $(2); exit 1; }
 endef
 
