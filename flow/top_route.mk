@@ -2,7 +2,7 @@
 # The stages after the top's placement, each from the database of the one before. The finish merges
 # the slice's final layout into the top's GDS, so it waits for that and for the slice's views.
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/final.gds
-TOP_ROUTE_COMMON := flow/common/read_view.tcl flow/common/rc.tcl flow/peel_frc/setup.tcl flow/peel_frc/reports.tcl \
+TOP_ROUTE_COMMON := $(LAYOUT_HOOK_FILES) flow/common/read_view.tcl flow/common/rc.tcl flow/peel_frc/setup.tcl flow/peel_frc/reports.tcl \
                     constraints/peel_frc.sdc $(VIEW_DIR)/removed.txt $(TOP_SLICE_VIEW)/frc_slice.lef \
                     $(foreach corner,SS TT FF,$(TOP_SLICE_VIEW)/frc_slice_$(corner).lib)
 
@@ -56,8 +56,7 @@ $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v \
 .PHONY: cts-peel_frc route-peel_frc eco-peel_frc final-peel_frc
 
 # HAND-OFF VIEWS
-# Abstract and one Liberty view per corner, each corner in a session of its own, then the set that
-# chip integration takes.
+# Abstract and one Liberty view per corner, each corner in a session of its own.
 views-peel_frc: $(foreach corner,SS TT FF,$(TOP_LAYOUT)/views/peel_frc_$(corner).lib)
 
 $(TOP_LAYOUT)/views/peel_frc_%.lib: $(TOP_LAYOUT)/final.gds flow/peel_frc/views.tcl $(TOP_ROUTE_COMMON)
@@ -65,14 +64,5 @@ $(TOP_LAYOUT)/views/peel_frc_%.lib: $(TOP_LAYOUT)/final.gds flow/peel_frc/views.
 
 $(TOP_LAYOUT)/views/peel_frc.lef: $(TOP_LAYOUT)/views/peel_frc_SS.lib ;
 
-TOP_HANDOFF := $(TOP_LAYOUT)/handoff
+.PHONY: views-peel_frc
 
-handoff-peel_frc: views-peel_frc $(TOP_LAYOUT)/views/peel_frc.lef
-	rm -rf $(TOP_HANDOFF)
-	mkdir -p $(TOP_HANDOFF)
-	cp $(TOP_LAYOUT)/views/peel_frc.lef $(foreach corner,SS TT FF,$(TOP_LAYOUT)/views/peel_frc_$(corner).lib) \
-	  $(TOP_LAYOUT)/final.v $(foreach corner,SS TT FF,$(TOP_LAYOUT)/spef/peel_frc_$(corner).spef) \
-	  $(TOP_LAYOUT)/final.gds constraints/peel_frc.sdc $(TOP_HANDOFF)/
-	cd $(TOP_HANDOFF) && sha256sum * > SHA256SUMS
-
-.PHONY: views-peel_frc handoff-peel_frc

@@ -27,6 +27,7 @@ global_route -congestion_report_file $reports/7_congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+layout_hook route_repair
 repair_design
 repair_timing -setup
 detailed_placement

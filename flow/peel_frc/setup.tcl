@@ -38,6 +38,21 @@ proc place_density {} {
   return 0.40
 }
 
+# Settings that only one router takes stand in the tool folder, one file a hook point.
+proc layout_hook {name} {
+  if {![info exists ::env(LAYOUT_HOOKS)]} {
+    return
+  }
+  set file [file join $::env(LAYOUT_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    puts "hook: $file"
+    uplevel #0 [list source $file]
+  }
+}
+
+# Options of the hold repair that only one router takes; the hold_repair hook sets them.
+set hold_repair_options {}
+
 # The common loader takes no hardened block, so its steps are repeated here with the slice's views
 # read between the kit's and the design.
 proc load_stage {stage_in} {
