@@ -58,8 +58,9 @@ unset_dont_touch [get_cells clock_root*]
 # TILE-STATE BANKS ON THE REGISTER TREE
 # Each bank's clock comes from the leaf net of its own clock's tree whose driver is nearest to it,
 # among the leaves that reach flops through buffers alone, so that no clock gate's enable comes
-# between; a buffer beside the bank drives its pin. The tile-state logic sits at the centre of the
-# spine, and most flops near the banks are behind clock gates.
+# between; a buffer drives its pin, and its tap on that leaf's branch is chosen below, once the
+# tree is timed. The tile-state logic sits at the centre of the spine, and most flops near the
+# banks are behind clock gates.
 proc buffered_leaves {net_name} {
   set leaves {}
   set nets [list [[ord::get_db_block] findNet $net_name]]
@@ -109,7 +110,7 @@ foreach bank_clock $bank_clock_pins {
   }
   $pin connect $nearest
   incr bank_index
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$nearest getName] -load_pins [get_pins "[$bank getName]/clk"] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$nearest getName] -load_pins [get_pins "[$bank getName]/clk"] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name bank_clock_$bank_index -net_name bank_clock_$bank_index
   puts "bank [$bank getName]: clock from [$nearest getName], driver [ord::dbu_to_microns $best] um away"
@@ -125,6 +126,56 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold 14 [get_pins u_slice*/clk]
 estimate_parasitics -placement
+
+# BANK CLOCK TAPS
+# Hung on a leaf, a bank's clock came 270 ps after the registers' mean at SS, behind the leaf and a
+# long wire, and every path into the bank then needed that much hold padding. Each bank's buffer
+# is moved up its leaf's branch, one level at a time, to the net from which the bank's clock pin is
+# nearest the mean at SS. The buffer stands beside the tap's driver and drives the long wire
+# itself: left at the bank, its input wire loaded the tap, delayed the registers below it, and
+# about 440 more ends missed hold after the tree. Extraction puts the banks 100 to 150 ps earlier
+# than this estimate, which paths into and out of the banks absorb.
+proc clock_pin_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 1 [get_pins $pin]]
+  if {![regexp {\^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no arrival at $pin"
+  }
+  return $late
+}
+
+set bank_target [mean_clock_arrival core_clk SS]
+foreach bank_clock $bank_clock_pins {
+  set pin [lindex $bank_clock 0]
+  set bank_pin "[[$pin getInst] getName]/clk"
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  set best_net $net
+  set best_gap 1e30
+  while {$net ne "NULL"} {
+    $input disconnect
+    $input connect $net
+    $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    estimate_parasitics -placement
+    set arrival [clock_pin_arrival $bank_pin]
+    set gap [expr {abs($arrival - $bank_target)}]
+    puts "bank clock tap: $bank_pin from [$net getName] at [format %.1f $arrival] ps"
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best_net $net
+    }
+    set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+  }
+  $input disconnect
+  $input connect $best_net
+  $buffer setLocation {*}[[[$best_net getFirstOutput] getInst] getLocation]
+  estimate_parasitics -placement
+  puts "bank clock tap: $bank_pin from [$best_net getName], [format %.1f [clock_pin_arrival $bank_pin]] ps against a mean of [format %.1f $bank_target] ps"
+}
 report_slice_clocks $reports/6_cts_tree.rpt
 
 # SCAN CLOCK BALANCE
@@ -150,7 +201,8 @@ report_slice_clocks $reports/6_cts_balance.rpt
 # REPAIR
 repair_timing -setup
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin 6
+layout_hook hold_repair
+repair_timing -hold -hold_margin 6 {*}$hold_repair_options
 puts "hold repair: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}] cells added"
 detailed_placement
 check_placement -verbose

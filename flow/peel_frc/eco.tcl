@@ -92,12 +92,25 @@ if {$failing} {
   # is repaired with 10 ps in hand, and again after hold, because the hold buffers and the new
   # wires take a few ps that the estimate of the new nets does not show (one round of run
   # top-route-b5 ended at -1.1 ps without it).
-  repair_design
-  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+  # The shift round repairs hold alone, and makes no cell smaller, because the functional mode's
+  # setup is not seen there. Its slew repair once put a delay cell (HB1xp67) on the input
+  # l2_rsp_data[285] as a slew buffer, which took 42 ps from that input's functional setup; the
+  # functional rounds keep the electrical limits.
+  if {$eco_mode eq "func"} {
+    repair_design
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+  }
   set cells_before_hold [llength [$block getInsts]]
-  repair_timing -hold -hold_margin 6 -skip_pin_swap
+  layout_hook hold_repair
+  if {$eco_mode eq "func"} {
+    repair_timing -hold -hold_margin 6 -skip_pin_swap {*}$hold_repair_options
+  } else {
+    repair_timing -hold -hold_margin 6 -skip_pin_swap -skip_size_down {*}$hold_repair_options
+  }
   puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before_hold}] cells"
-  repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+  if {$eco_mode eq "func"} {
+    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+  }
 
   # PLACEMENT OF NEW AND RESIZED CELLS
   # Unchanged cells are locked, so that only the new and resized ones move, then freed again.
