@@ -142,16 +142,6 @@ $(SLICE_BUILD)/views/frc_slice_%.lib: $(SLICE_BUILD)/final.odb flow/frc_slice/vi
 
 $(SLICE_BUILD)/views/frc_slice.lef: $(SLICE_BUILD)/views/frc_slice_SS.lib ;
 
-# HAND-OFF
-SLICE_HANDOFF := $(SLICE_BUILD)/handoff
-
-handoff-frc_slice: views-frc_slice $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_SPEF)
-	rm -rf $(SLICE_HANDOFF)
-	mkdir -p $(SLICE_HANDOFF)
-	cp $(SLICE_BUILD)/views/frc_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE_BUILD)/views/frc_slice_$(corner).lib) \
-	  $(SLICE_BUILD)/final.v $(SLICE_SPEF) $(SLICE_BUILD)/final.gds constraints/frc_slice.sdc $(SLICE_HANDOFF)/
-	cd $(SLICE_HANDOFF) && sha256sum * > SHA256SUMS
-
 # FLOORPLAN AND SCAN CHECK
 check-floorplan-frc_slice: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/5_place.odb scripts/check_floorplan.tcl
 	$(call layout,scripts/check_floorplan.tcl,$(SLICE_BUILD)/logs/check_floorplan.log,\
@@ -171,4 +161,4 @@ $(SLICE_BUILD)/5_place.v: $(SLICE_BUILD)/5_place.odb
 
 .PHONY: equivalence-frc_slice view synth-frc_slice synth-peel_frc floorplan-frc_slice pdn-frc_slice scan-frc_slice \
         place-frc_slice cts-frc_slice route-frc_slice eco-frc_slice final-frc_slice views-frc_slice \
-        handoff-frc_slice check-floorplan-frc_slice
+        check-floorplan-frc_slice
