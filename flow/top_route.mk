@@ -8,7 +8,7 @@ TOP_ROUTE_COMMON := $(LAYOUT_HOOK_FILES) flow/common/read_view.tcl flow/common/r
 
 cts-peel_frc: $(TOP_LAYOUT)/6_cts.odb
 route-peel_frc: $(TOP_LAYOUT)/7_route.odb
-eco-peel_frc: $(TOP_LAYOUT)/8_eco_last.odb
+eco-peel_frc: $(TOP_LAYOUT)/8_eco_ports.odb
 final-peel_frc: $(TOP_LAYOUT)/final.gds
 
 $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/6_cts.sha,$(TOP_LAYOUT)/5_place.odb flow/peel_frc/cts.tcl $(TOP_ROUTE_COMMON)))
@@ -43,9 +43,44 @@ $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/8_eco_last.sha,\
 $(TOP_LAYOUT)/8_eco_last.odb: $(TOP_LAYOUT)/stamps/8_eco_last.sha
 	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco_last.log,$(TOP_ENV) ECO_ROUND=last)
 
+# Input hold cells that sign-off's one-corner view does not need: each mode and corner in an
+# open-tool session of its own on the last round's netlist and extraction, then the ports round.
+PORT_HOLDS := $(TOP_LAYOUT)/port_holds
+PORT_HOLDS_STA ?= openroad
+PORT_HOLDS_MARGIN ?= 15
+PORT_HOLDS_VIEWS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
+
+# $(call port_holds_session,MODE,CORNER,PHASE)
+define port_holds_session
+	mkdir -p $(PORT_HOLDS)
+	HANDOFF_LEVEL=peel_frc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(TOP_LAYOUT)/8_eco_last.v \
+	HANDOFF_SPEF=$(TOP_LAYOUT)/8_eco_last.spef HANDOFF_BLOCK_LEFS=$(TOP_SLICE_VIEW)/frc_slice.lef \
+	HANDOFF_BLOCK_LIBS=$(TOP_SLICE_VIEW)/frc_slice_$(2).lib HANDOFF_VIEW=$(VIEW_DIR) HANDOFF_REPORT=/dev/null \
+	PORT_HOLDS_PHASE=$(3) PORT_HOLDS_CANDIDATES=$(PORT_HOLDS)/candidates.txt PORT_HOLDS_OUT=$@ \
+	  $(PORT_HOLDS_STA) -no_init -no_splash -threads 1 -exit flow/peel_frc/port_holds.tcl > $(@:.txt=.log) 2>&1 \
+	  || { grep -v WARNING $(@:.txt=.log) | tail -20; rm -f $@; exit 1; }
+	grep -h '^port_holds' $(@:.txt=.log)
+endef
+
+$(PORT_HOLDS)/candidates.txt: $(TOP_LAYOUT)/8_eco_last.odb flow/peel_frc/port_holds.tcl scripts/sta_session.tcl
+	$(call port_holds_session,func,SS,candidates)
+
+$(PORT_HOLDS)/hold_%.txt: $(PORT_HOLDS)/candidates.txt
+	$(call port_holds_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),hold)
+
+$(PORT_HOLDS)/remove.txt: $(foreach view,$(PORT_HOLDS_VIEWS),$(PORT_HOLDS)/hold_$(view).txt) flow/peel_frc/port_holds_pick.tcl
+	tclsh flow/peel_frc/port_holds_pick.tcl $(PORT_HOLDS)/candidates.txt $(PORT_HOLDS_MARGIN) $@ $(PORT_HOLDS)/pick.rpt \
+	  $(foreach view,$(PORT_HOLDS_VIEWS),$(PORT_HOLDS)/hold_$(view).txt)
+
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/8_eco_ports.sha,\
+  $(TOP_LAYOUT)/8_eco_last.odb $(TOP_LAYOUT)/8_eco_last.spef $(PORT_HOLDS)/remove.txt flow/peel_frc/eco.tcl $(TOP_ROUTE_COMMON)))
+$(TOP_LAYOUT)/8_eco_ports.odb: $(TOP_LAYOUT)/stamps/8_eco_ports.sha
+	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco_ports.log,\
+	  $(TOP_ENV) ECO_ROUND=ports ECO_PORT_HOLDS=$(PORT_HOLDS)/remove.txt)
+
 # Fill, the final database, DEF and netlist, one SPEF a corner, and the GDS with the slice's layout.
 $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/final.sha,\
-  $(TOP_LAYOUT)/8_eco_last.odb flow/peel_frc/final.tcl scripts/stream_gds.py $(TOP_SLICE_GDS) $(TOP_ROUTE_COMMON)))
+  $(TOP_LAYOUT)/8_eco_ports.odb flow/peel_frc/final.tcl scripts/stream_gds.py $(TOP_SLICE_GDS) $(TOP_ROUTE_COMMON)))
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/stamps/final.sha
 	$(call layout,flow/peel_frc/final.tcl,$(TOP_LAYOUT)/logs/final.log,$(TOP_ENV) SLICE_GDS=$(TOP_SLICE_GDS))
 	grep -h '^stream_gds' $(TOP_LAYOUT)/logs/final.log

@@ -15,7 +15,10 @@ if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne ""} {
   set eco_round $::env(ECO_ROUND)
 }
 set ::env(SIGNOFF_MODE) $eco_mode
-if {$eco_mode eq "func" && $eco_round eq "last"} {
+if {$eco_round eq "ports"} {
+  set eco_in 8_eco_last
+  set eco_out 8_eco_ports
+} elseif {$eco_mode eq "func" && $eco_round eq "last"} {
   set eco_in 8_eco_shift
   set eco_out 8_eco_last
 } elseif {$eco_mode eq "func"} {
@@ -70,6 +73,20 @@ set found [violations]
 puts "eco: $eco_mode mode, before the round $found"
 set failing [expr {[dict get $found setup] || [dict get $found hold] || [dict get $found slew] > 0 || [dict get $found capacitance] > 0}]
 
+# INPUT HOLD CELLS
+# The ports round takes out the hold cells that flow/peel_frc/port_holds_pick.tcl lists: cells on
+# input paths that the one-corner sessions of flow/peel_frc/port_holds.tcl find not needed. Its
+# two-corner view here still counts them as needed, so nothing is repaired in this round.
+if {$eco_round eq "ports"} {
+  set chan [open $::env(ECO_PORT_HOLDS)]
+  set port_holds [split [string trim [read $chan]] \n]
+  close $chan
+  if {![llength $port_holds]} {
+    error "eco: no hold cells listed in $::env(ECO_PORT_HOLDS)"
+  }
+  set failing 1
+}
+
 # With nothing failing the routed database is written unchanged.
 if {$failing} {
   # CELLS AND NETS BEFORE THE ROUND
@@ -96,20 +113,45 @@ if {$failing} {
   # setup is not seen there. Its slew repair once put a delay cell (HB1xp67) on the input
   # l2_rsp_data[285] as a slew buffer, which took 42 ps from that input's functional setup; the
   # functional rounds keep the electrical limits.
-  if {$eco_mode eq "func"} {
+  if {$eco_round eq "ports"} {
+    set port_hold_nets {}
+    foreach name $port_holds {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      if {[llength [$output getBTerms]]} {
+        error "eco: $name drives a port"
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      lappend port_hold_nets [$input getName]
+    }
+    puts "eco: [llength $port_holds] hold cells taken out of input paths"
+  } elseif {$eco_mode eq "func"} {
     repair_design
     repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
   }
-  set cells_before_hold [llength [$block getInsts]]
-  layout_hook hold_repair
-  if {$eco_mode eq "func"} {
-    repair_timing -hold -hold_margin 6 -skip_pin_swap {*}$hold_repair_options
-  } else {
-    repair_timing -hold -hold_margin 6 -skip_pin_swap -skip_size_down {*}$hold_repair_options
-  }
-  puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before_hold}] cells"
-  if {$eco_mode eq "func"} {
-    repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+  if {$eco_round ne "ports"} {
+    set cells_before_hold [llength [$block getInsts]]
+    layout_hook hold_repair
+    if {$eco_mode eq "func"} {
+      repair_timing -hold -hold_margin 6 -skip_pin_swap {*}$hold_repair_options
+    } else {
+      repair_timing -hold -hold_margin 6 -skip_pin_swap -skip_size_down {*}$hold_repair_options
+    }
+    puts "eco: hold repair added [expr {[llength [$block getInsts]] - $cells_before_hold}] cells"
+    if {$eco_mode eq "func"} {
+      repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
+    }
   }
 
   # PLACEMENT OF NEW AND RESIZED CELLS
@@ -135,6 +177,15 @@ if {$failing} {
   # Nets of new, resized or moved cells, and nets whose pin count changed (buffers taken out or
   # put in), lose their wires and are routed again.
   set touched [dict create]
+  # A net that takes over a removed cell's loads keeps its pin count, so the ports round names them.
+  if {$eco_round eq "ports"} {
+    foreach name $port_hold_nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        dict set touched $name $net
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] && ![dict exists $changed $name]} {
