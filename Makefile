@@ -7,11 +7,17 @@ include flow/top.mk
 -include flow/top_route.mk
 -include flow/checks.mk
 -include flow/timing.mk
+include flow/handoff.mk
+include flow/picture.mk
 -include tb/tb.mk
 -include murphi/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+CORES := $(shell nproc)
+SLICE_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= $(shell echo $$(( $(CORES) > 8 ? $(CORES) - $(SLICE_SIGNOFF_JOBS) : 4 )))
+SIGNOFF_FLAGS ?= --record
 CI_OUT ?= build/ci
 
 .PHONY: help test ci lock function-frc_slice function-peel_frc early-frc_slice early-peel_frc \
@@ -77,15 +83,19 @@ unit:
 # Builds each level to GDS and its hand-off views, runs the sign-off command on it, then the own
 # checks that the command does not make. A miss listed in signoff/pending leaves the command's
 # verdict OPEN with exit 0, so the own checks still run; any other failure stops make.
+# The top's sign-off reads only the slice's views and GDS, so under make -j the slice's sign-off
+# runs beside the top's layout and sign-off. Each run takes a share of the machine's cores.
 signoff: signoff-frc_slice signoff-peel_frc own-checks
+	$(MAKE) --no-print-directory slice-feeds
+	$(MAKE) --no-print-directory handoff
 
 signoff-frc_slice: final-frc_slice handoff-frc_slice
-	$(SIGNOFF) run signoff/frc_slice.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/frc_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-peel_frc: signoff-frc_slice final-peel_frc handoff-peel_frc check-bump-plan
-	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS)
+signoff-peel_frc: final-frc_slice handoff-frc_slice final-peel_frc handoff-peel_frc check-bump-plan
+	$(SIGNOFF) run signoff/peel_frc.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-own-checks: signoff-peel_frc
+own-checks: signoff-frc_slice signoff-peel_frc
 	$(MAKE) --no-print-directory checks checks-selftest flat-timing clock-report-frc_slice clock-report-peel_frc \
 	  timing-selftest reset-x reset-x-selftest
 
