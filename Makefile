@@ -26,7 +26,11 @@ CI_OUT ?= build/ci
 help:
 	@echo "make test       the continuous-integration run (same as make ci)"
 	@echo "make model      the protocol and pipeline models (outside CI)"
-	@echo "make signoff    every level from RTL to GDS, then the sign-off command and the own checks"
+	@echo "make signoff    every level from RTL to GDS, then the sign-off command and the own checks (make -j2)"
+	@echo "make unit       the unit and smoke testbenches alone"
+	@echo "make handoff    the hand-off set of both levels, after make signoff"
+	@echo "make slice-feeds  the slice's IR check fed at the top's via stacks"
+	@echo "make picture    the floorplan picture of the top's final layout"
 
 test: ci
 

@@ -8,7 +8,7 @@ TOP_ROUTE_COMMON := $(LAYOUT_HOOK_FILES) flow/common/read_view.tcl flow/common/r
 
 cts-peel_frc: $(TOP_LAYOUT)/6_cts.odb
 route-peel_frc: $(TOP_LAYOUT)/7_route.odb
-eco-peel_frc: $(TOP_LAYOUT)/8_eco_ports.odb
+eco-peel_frc: $(TOP_LAYOUT)/8_eco_ends.odb
 final-peel_frc: $(TOP_LAYOUT)/final.gds
 
 $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/6_cts.sha,$(TOP_LAYOUT)/5_place.odb flow/peel_frc/cts.tcl $(TOP_ROUTE_COMMON)))
@@ -78,9 +78,37 @@ $(TOP_LAYOUT)/8_eco_ports.odb: $(TOP_LAYOUT)/stamps/8_eco_ports.sha
 	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco_ports.log,\
 	  $(TOP_ENV) ECO_ROUND=ports ECO_PORT_HOLDS=$(PORT_HOLDS)/remove.txt)
 
+# The ports round's reroutes can bring other flops' inputs forward: the same sessions on its netlist
+# and extraction list the ends under 6 ps of hold slack, and the ends round puts a hold cell before each.
+PORT_HOLDS_SETUP_LIMIT ?= 80
+
+# $(call port_holds_misses,MODE,CORNER)
+define port_holds_misses
+	HANDOFF_LEVEL=peel_frc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(TOP_LAYOUT)/8_eco_ports.v \
+	HANDOFF_SPEF=$(TOP_LAYOUT)/8_eco_ports.spef HANDOFF_BLOCK_LEFS=$(TOP_SLICE_VIEW)/frc_slice.lef \
+	HANDOFF_BLOCK_LIBS=$(TOP_SLICE_VIEW)/frc_slice_$(2).lib HANDOFF_VIEW=$(VIEW_DIR) HANDOFF_REPORT=/dev/null \
+	PORT_HOLDS_PHASE=misses PORT_HOLDS_CANDIDATES=$(PORT_HOLDS)/candidates.txt PORT_HOLDS_OUT=$@ \
+	  $(PORT_HOLDS_STA) -no_init -no_splash -threads 1 -exit flow/peel_frc/port_holds.tcl > $(@:.txt=.log) 2>&1 \
+	  || { grep -v WARNING $(@:.txt=.log) | tail -20; rm -f $@; exit 1; }
+	grep -h '^port_holds' $(@:.txt=.log)
+endef
+
+$(PORT_HOLDS)/misses_%.txt: $(TOP_LAYOUT)/8_eco_ports.odb
+	$(call port_holds_misses,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)))
+
+$(PORT_HOLDS)/ends.txt: $(foreach view,$(PORT_HOLDS_VIEWS),$(PORT_HOLDS)/misses_$(view).txt) flow/peel_frc/port_holds_ends.tcl
+	tclsh flow/peel_frc/port_holds_ends.tcl $@ $(PORT_HOLDS)/ends.rpt $(PORT_HOLDS_SETUP_LIMIT) \
+	  $(foreach view,$(PORT_HOLDS_VIEWS),$(PORT_HOLDS)/misses_$(view).txt)
+
+$(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/8_eco_ends.sha,\
+  $(TOP_LAYOUT)/8_eco_ports.odb $(TOP_LAYOUT)/8_eco_ports.spef $(PORT_HOLDS)/ends.txt flow/peel_frc/eco.tcl $(TOP_ROUTE_COMMON)))
+$(TOP_LAYOUT)/8_eco_ends.odb: $(TOP_LAYOUT)/stamps/8_eco_ends.sha
+	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco_ends.log,\
+	  $(TOP_ENV) ECO_ROUND=ends ECO_HOLD_ENDS=$(PORT_HOLDS)/ends.txt)
+
 # Fill, the final database, DEF and netlist, one SPEF a corner, and the GDS with the slice's layout.
 $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/final.sha,\
-  $(TOP_LAYOUT)/8_eco_ports.odb flow/peel_frc/final.tcl scripts/stream_gds.py $(TOP_SLICE_GDS) $(TOP_ROUTE_COMMON)))
+  $(TOP_LAYOUT)/8_eco_ends.odb flow/peel_frc/final.tcl scripts/stream_gds.py $(TOP_SLICE_GDS) $(TOP_ROUTE_COMMON)))
 $(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/stamps/final.sha
 	$(call layout,flow/peel_frc/final.tcl,$(TOP_LAYOUT)/logs/final.log,$(TOP_ENV) SLICE_GDS=$(TOP_SLICE_GDS))
 	grep -h '^stream_gds' $(TOP_LAYOUT)/logs/final.log

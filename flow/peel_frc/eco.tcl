@@ -18,6 +18,9 @@ set ::env(SIGNOFF_MODE) $eco_mode
 if {$eco_round eq "ports"} {
   set eco_in 8_eco_last
   set eco_out 8_eco_ports
+} elseif {$eco_round eq "ends"} {
+  set eco_in 8_eco_ports
+  set eco_out 8_eco_ends
 } elseif {$eco_mode eq "func" && $eco_round eq "last"} {
   set eco_in 8_eco_shift
   set eco_out 8_eco_last
@@ -87,6 +90,17 @@ if {$eco_round eq "ports"} {
   set failing 1
 }
 
+# HOLD ENDS
+# The ends round puts a hold cell before each flop input that the one-corner sessions find under
+# their hold margin after the ports round (flow/peel_frc/port_holds_ends.tcl lists them).
+set hold_ends {}
+if {$eco_round eq "ends"} {
+  set chan [open $::env(ECO_HOLD_ENDS)]
+  set hold_ends [split [string trim [read $chan]] \n]
+  close $chan
+  set failing [expr {[llength $hold_ends] > 0}]
+}
+
 # With nothing failing the routed database is written unchanged.
 if {$failing} {
   # CELLS AND NETS BEFORE THE ROUND
@@ -136,11 +150,26 @@ if {$failing} {
       lappend port_hold_nets [$input getName]
     }
     puts "eco: [llength $port_holds] hold cells taken out of input paths"
+  } elseif {$eco_round eq "ends"} {
+    set port_hold_nets {}
+    set index 0
+    foreach pin_name $hold_ends {
+      set pin [get_pins $pin_name]
+      set net [get_nets -of_objects $pin]
+      set db_net [sta::sta_to_db_net $net]
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins $pin \
+        -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+        -buffer_name end_hold_$index -net_name end_hold_$index
+      lappend port_hold_nets [$db_net getName]
+      incr index
+    }
+    puts "eco: [llength $hold_ends] hold cells put before flop inputs"
   } elseif {$eco_mode eq "func"} {
     repair_design
     repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_gate_cloning
   }
-  if {$eco_round ne "ports"} {
+  if {$eco_round ni {ports ends}} {
     set cells_before_hold [llength [$block getInsts]]
     layout_hook hold_repair
     if {$eco_mode eq "func"} {
@@ -178,7 +207,7 @@ if {$failing} {
   # put in), lose their wires and are routed again.
   set touched [dict create]
   # A net that takes over a removed cell's loads keeps its pin count, so the ports round names them.
-  if {$eco_round eq "ports"} {
+  if {$eco_round in {ports ends}} {
     foreach name $port_hold_nets {
       set net [$block findNet $name]
       if {$net ne "NULL"} {

@@ -1,7 +1,7 @@
 set corners {SS TT FF}
 set ::clock_tree_built 1
 source flow/peel_frc/setup.tcl
-load_stage $build/8_eco_ports.odb
+load_stage $build/8_eco_ends.odb
 set_propagated_clock [all_clocks]
 set reports $build/reports
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -25,7 +25,10 @@ proc hold_cells {path_end} {
 
 # CANDIDATES
 # At SS in functional mode: input paths with less than PORT_HOLDS_SLACK of setup slack that pass
-# hold cells, each cell driving that one path alone.
+# hold cells. A cell qualifies only if its input and its output net each have that one load, so
+# that taking it out leaves every other path's net as it was: on top-final-4 a first version also
+# took out cells fed by a net that other flops share, the rerouted net reached those flops sooner,
+# and 12 of them missed hold at FF by up to 7.0 ps.
 if {[setting PORT_HOLDS_PHASE hold] eq "candidates"} {
   set limit [setting PORT_HOLDS_SLACK 45]
   foreach path_end [find_timing_paths -path_delay max -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
@@ -35,8 +38,14 @@ if {[setting PORT_HOLDS_PHASE hold] eq "candidates"} {
     }
     set cells {}
     foreach name [hold_cells $path_end] {
-      set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-      if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]] == 1} {
+      set private 1
+      foreach pin [get_pins -of_objects [get_cells $name]] {
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+        if {[llength $loads] != 1 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+          set private 0
+        }
+      }
+      if {$private} {
         lappend cells $name
       }
     }
@@ -46,6 +55,26 @@ if {[setting PORT_HOLDS_PHASE hold] eq "candidates"} {
   }
   close $out
   puts "port_holds: [llength [split [string trim [read [open [setting PORT_HOLDS_OUT]]]] \n]] candidates"
+  exit 0
+}
+
+# MISSES AFTER THE PORTS ROUND
+# Ends that miss PORT_HOLDS_END_MARGIN of hold slack in this mode and corner, with their setup
+# slack, on the ports round's own netlist and extraction.
+if {[setting PORT_HOLDS_PHASE hold] eq "misses"} {
+  set limit [setting PORT_HOLDS_END_MARGIN 6]
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [$path_end pin]] [get_property $path_end slack]]
+  }
+  foreach end $ends {
+    lassign $end pin hold
+    set setup_end [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1] 0]
+    set setup [expr {$setup_end eq "" ? "untimed" : [format %.1f [get_property $setup_end slack]]}]
+    puts $out [list $pin [format %.1f $hold] $setup]
+  }
+  close $out
+  puts "port_holds: $mode $corner, [llength $ends] ends under $limit ps of hold slack"
   exit 0
 }
 
