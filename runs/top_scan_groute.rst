@@ -142,7 +142,7 @@ I      14,090              8                 0
 =====  ==================  ================  ==============
 
 Run I, the old spine with the new density and repair, therefore also routes before the clock
-tree, with more setup slack (+97.7 ps). We keep the 140.4 um spine because the clock tree, hold
+tree, with more setup slack (+97.7 ps). The 140.4 um spine stays because the clock tree, hold
 repair and the scan paths' hold buffers will add cells to the same crowded area of the pool, and
 the global route at 102.6 um already has 3% of the die above what the router expects detailed
 routing to fill. The cost is 37.8 um of die height (9.7% of the area) and 70 ps of setup margin at
