@@ -1,6 +1,7 @@
 # CONTENT STAMPS
 # A stage depends on a stamp of its inputs, rewritten only when some input's content changes, so a
-# file that is touched or rebuilt unchanged redoes nothing downstream.
+# file that is touched or rebuilt unchanged redoes nothing downstream. The new stamp is written
+# under the shell's process number, so two makes in one folder do not race on it.
 .PHONY: FORCE
 FORCE:
 
@@ -8,8 +9,8 @@ FORCE:
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.new.$$$$$$$$; \
+	  if cmp -s $$@.new.$$$$$$$$ $$@; then rm $$@.new.$$$$$$$$; else mv $$@.new.$$$$$$$$ $$@; fi
 endef
 
 # APPROVED VIEW
