@@ -8,7 +8,7 @@ through it and reported the faults they could show (DR-1 to DR-12). A second
 review of the corrected plan found six more (R2-1 to R2-6). The replacement of
 squash and replay by the spill reserve changed the architecture, and its row
 (AC-1) records the cases worked for it. Synthesis and layout have since found
-six faults of the plan (IM-1 to IM-6). Every fix below is in the Peel-FRC
+eight faults of the plan and its flow (IM-1 to IM-8). Every fix below is in the Peel-FRC
 specification and the Peel-FRC interface.
 
 Covering runs are the eight testbench runs (``test=workload``,
@@ -289,3 +289,27 @@ section Results). "Open" marks a finding whose fix no run shows to hold yet.
      - fixed: run slice-signoff-ir-feeds-2 (runs/ record: slice sign-off);
        the other three copies, whose crossings lie at other offsets, were
        not run
+   * - IM-7
+     - The router times SS and FF in one session, where the top's input
+       budgets count from a register chosen across both corners; sign-off
+       times each corner alone against its own mean arrival. The router's
+       hold repair therefore padded input paths that sign-off finds 97 to
+       150 ps inside their hold limit, and on layout top-final-4 before its
+       ports round sign-off's extraction gave -3.5 ps of setup at SS on
+       ``l2_rsp_data[233]``.
+     - high
+     - A ports round after the last ECO round takes out input hold cells
+       that one-corner sessions of the open timing tool, per mode and
+       corner, find not needed, and an ends round puts a hold cell before
+       each flop input that those sessions then find under 6 ps.
+     - runs/ record: top hold cells; sign-off slack of layout top-final-4
+       (runs/ record: top sign-off)
+   * - IM-8
+     - The router's design repair also buffers nets into and over hardened
+       blocks against coupling, which no limit asks for: 21,853 buffers on
+       the top's global routes with no net past a limit.
+     - medium
+     - The coupling cures are turned off before the route stage's repair
+       (a hook of the tool folder). Coupling noise is then checked by no
+       check of the project or of sign-off.
+     - runs/ record: top repair buffers
