@@ -345,21 +345,24 @@ exclude fill and taps.
      - 35,565
      - 11,325
      - 5,272
-     - 96,997
-     - 10,833
+     - 63,117
+     - 8,786
      - 1,404.5
    * - Whole block
      - 164,149
      - 38,353
      - 20,892
-     - 275,221
-     - 33,030
+     - 241,341
+     - 30,982
      - 35,718
 
-Routing adds about 40% to a slice's cells and 170% to the top's. The top's
-growth is mostly buffers: the repair on global routes buffers about 21,000
-long nets in the spine, and hold repair adds about 17,000 cells, of which
-about 3,900 are for shift mode.
+Routing adds about 40% to a slice's cells and 77% to the top's (run
+top-final-4). The top's growth is mostly hold cells, 6,581, of which 4,539 sit
+on the inputs of the export, L2 and depth links, whose least input delay of
+0 ps requires them, and the clock tree; the design repair on global routes
+adds 128 buffers. The earlier layout top-final-3 had 94,857 cells, with
+21,853 buffers against coupling that no limit asked for and 17,113 hold
+cells, most of them padding.
 
 Slice and engine count
 ----------------------
@@ -638,9 +641,13 @@ straps are as wide as the technology allows, 2.0 um, with a VDD and a VSS
 strap every 7.2 um. The first grid, 0.544 um straps every 21.6 um, read 8.96%
 on VDD and 8.83% on VSS at the slices' pins (run top-signoff-rest), five
 times the top's share; most of it lay along the narrow M8 straps between the
-M9 straps. The stacks from M8 down to M5 keep to seven rows of cuts over the
-slices' M5 pins and three in the spine, because each stack closes the M6
-tracks under it. The tile-state banks, 4.5 mW each through their M4 bars, get
+M9 straps. Each M8-to-M9 via array has 8 x 16 cuts, which at about 5.5 mA a
+bump drops about 0.1 mV. The stacks from M8 down to M5 keep to seven rows of
+cuts over the slices' M5 pins and three in the spine, because each stack
+closes the M6 tracks under it. In the spine a VDD and a VSS M5 strap stand
+every 5.4 um, so that every cell row reaches a strap within 2.7 um; at 10.8
+um the own IR check read 1.77% on VSS at the port buffers of the last rows
+beside the north slices (run top-final-3), and at 5.4 um 1.06% (run top-final-4). The tile-state banks, 4.5 mW each through their M4 bars, get
 their own M5 straps every 2.16 um, joined to the bars and to M8. Within 2.0
 um of a slice's port edge, the slices' placement halo, the spine holds no
 supply shape above M4, so that the router reaches every port pin from the
@@ -654,15 +661,19 @@ cross them. With the first grid (every 21.6 um, 258 points) one slice read
 crossings of the present grid, the north-west copy reads 0.52% on VDD and
 0.65% on VSS (run slice-signoff-ir-feeds-2), inside the slice's share.
 
-On the routed top (run top-final-3) the own IR check, which spreads each
-slice's current over the nodes of its supply pins, reads 1.30% on VDD and
-1.77% on VSS, both at port buffers in the spine's last logic rows beside the
-north slices, where the M1 and M2 rails reach an M5 strap only every 10.8 um.
-VSS misses the top's 1.75% by 0.02%, although with the slice's 0.65% the sum
-stays under 2.5%. The sign-off command draws each slice's current at one
-point of each of its pin straps and reads 3.77% there (run top-signoff-2);
-its figure for the spine's cells is 1.18% on VDD and 1.66% on VSS. Both are
-open items of the power plan (see the README).
+On the routed top (run top-final-4) the own IR check, which spreads each
+slice's current over the nodes of its supply pins, reads 0.816% on VDD and
+1.064% on VSS, both at slew buffers in the spine's last logic row beside the
+north slices. With the slice's own drop fed at the top's final via stacks
+(0.518% and 0.653%, run slice-signoff-ir-feeds-3) the block's totals are 1.33%
+on VDD and 1.72% on VSS against 2.5%. The sign-off command's figure for the
+spine's cells is 0.73% on VDD and 0.96% on VSS (run top-signoff-3). The
+command draws each slice's current at one node of each of its pin straps, on
+the slice's centre line, and reads 3.93% and 3.07% there; about 2% of that
+lies along the slice's own 0.12 um straps next to the draw points, which the
+slice's own check counts from its pins. Those two figures are open items of
+the power plan, as misses of the tool (see the README). All of these rest on
+the memories' Liberty and configured powers.
 
 Scan
 ----

@@ -164,6 +164,40 @@ It passed in 88 minutes while the top's runs shared the machine:
 
 The slice is signed off on this layout, and its figures are those of slice-signoff-1 above.
 
+Run slice-signoff-3 (commit 286c9bc, ``-j 4 --record``) repeated the whole run on a new machine,
+after make had rebuilt the slice from an empty build folder (synthesis, layout at 4 threads, GDS
+and views; the RTL and the flow's slice scripts are those of slice-signoff-2). It passed in
+33 minutes with the same figures to the last digit (setup +81.244 ps at SS, hold +7.824 ps at FF,
+65.817 mW), and the same two survivors of the mutant draw::
+
+    PASS  mutants      2 of 2 items passed, 1968 s
+            note: survivor 11 (all): rtl/frc_clock_gate.sv:9: g_engine[0].u_engine.u_p2_gate.test_enable stuck at 0 at pin SE of u_p0_gate.u_icg
+            note: survivor 23 (all): rtl/frc_tile_xfer.sv:354: the value after 'if (!tx_valid) begin' inverted, in the logic of u_xfer.ptr_ce
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS frc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its DRC ran on 54 of the die's 266 windows, as in the earlier runs. The record check was not
+applicable in this run, because ``--record`` writes the figures instead of comparing them.
+
+Release bars
+^^^^^^^^^^^^
+
+Run slice-release-1 is ``signoff run signoff/frc_slice.toml --release -j 4`` on the same build
+(into ``build/signoff/frc_slice_release``, 40 minutes). The release bars count coverage and mutants
+by the slice's own bench alone, and nothing may be open. It passed, and its record check compared
+the run's 18 figures with ``signoff.csv``::
+
+    PASS  mutants      2 of 2 items passed, 2376 s
+            note: survivor 11 (all): rtl/frc_clock_gate.sv:9: g_engine[0].u_engine.u_p2_gate.test_enable stuck at 0 at pin SE of u_p0_gate.u_icg
+            note: survivor 23 (all): rtl/frc_tile_xfer.sv:354: the value after 'if (!tx_valid) begin' inverted, in the logic of u_xfer.ptr_ce
+            note: survivor 90 (control): rtl/frc_tile_xfer.sv:630: '!(state == X_FILL && rx_cleared)' stuck at 1, in the logic of u_xfer.rx_ready
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS frc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Survivor 90 is the fill-ready mutant that the slice-level bench catches; at a release that bench
+does not count, so it survives there (control 95%, 19 of 20).
+
 Not run or unchecked
 --------------------
 
