@@ -32,6 +32,17 @@ top-signoff-*       peel_frc    9821d93                  sign-off     +32.5     
 top-final-3         peel_frc    9ceb840                  final        +17.2     0         +11.2      3,528        0        --            top_signoff
 top-signoff-2       peel_frc    9ceb840                  sign-off     +11.5     0         +10.9      --           0        --            top_signoff
 clean-signoff       both        46df1f8                  rebuild      --        --        --         --           --       --            top_signoff
+trial-repair        peel_frc    9ceb840 + b0ff780 hook   final        +28.6     0         +10.3      2,870        0        --            top_repair_buffers
+trial-grid          peel_frc    9ceb840 + 61f3157 grid   final        +10.4     0         --         --           0        --            top_ir_grid
+trial-A             peel_frc    9ceb840 + 74a1ade        final        +25.9     0         +10.7      --           0        --            top_hold_cells
+trial-B             peel_frc    trial-A + b0ff780 hold   final        +12.1     0         +6.1       --           0        --            top_hold_cells
+top-final-4         peel_frc    cee914d, 286c9bc         final        +38.6     0         +1.4       4,246        0        114,018       top_signoff
+top-signoff-3       peel_frc    286c9bc                  sign-off     +19.2     0         +4.8       --           0        --            top_signoff
+slice-signoff-3     frc_slice   286c9bc                  sign-off     +81.2     0         +7.8       --           0        14,128        slice_signoff
+slice-release-1     frc_slice   286c9bc                  release      +81.2     0         +7.8       --           0        14,128        slice_signoff
+slice-ir-feeds-3    frc_slice   286c9bc, top-final-4     IR only      --        --        --         --           --       --            top_ir_grid
+top-power-ir        peel_frc    286c9bc                  power, IR    --        --        --         --           --       --            top_ir_grid
+top-drc-seed2, 3    peel_frc    286c9bc                  DRC only     --        --        --         --           --       --            top_signoff
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
@@ -42,7 +53,18 @@ the flow's final report on its own extraction, and the top's sign-off figures ar
 Runs top-route-b1 to b6 used the earlier placement (102.6 um spine, no top scan) and are recorded
 for the stage scripts only. Run top-signoff-2 is a whole run that failed on IR drop alone (see its record);
 clean-signoff is ``make signoff`` in a fresh clone, which rebuilt both levels byte-identical and was
-stopped in the top's sign-off.
+stopped in the top's sign-off. The trials ran from top-final-3's databases with one change each
+(the commit that holds it is named) and were not signed off; their timing is the router's view of
+the final stage. Top-final-4 was first built at cee914d; its build folder was lost with the
+machine, and make rebuilt it from an empty build folder at 286c9bc (whose change touches only
+make's stamp files) with the same final report to the last digit. Its timing here is the router's
+two-corner view; its sign-off figures are top-signoff-3's. Slice-signoff-3 is the slice's whole
+run again, on the same RTL and layout as slice-signoff-2, on the new machine, and slice-release-1
+the same with the release bars. Slice-ir-feeds-3 (``make slice-feeds``, called
+slice-signoff-ir-feeds-3 in the records) is the slice's IR check fed at the crossings of
+top-final-4's grid; top-power-ir is the power and IR checks of top-signoff-3 run alone on the
+same layout, for the own IR check's powers; top-drc-seed2 and -3 are the DRC check with two
+other draws of windows.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
 main figures of each level's recorded run, which the record check compares with every later run.
