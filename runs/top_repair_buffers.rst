@@ -57,7 +57,7 @@ Final: cells / cell area                           94,857 / 10,657.7  74,722 / 9
 Final: setup SS / hold FF                          +17.2 / +11.2      +28.6 / +10.3
 Final: slew, capacitance, fanout violations        0                  0
 Router violations, route and each ECO round        0                  0
-Power at TT, the router's report (default activity) 51.2 mW            48.8 mW
+Power at TT, router's report (default activity)    51.2 mW            48.8 mW
 =================================================  =================  =================
 
 The layout of record top-final-4 has this change with the others of its run; its cells, area,

@@ -12,18 +12,18 @@ What dominates
 
 The two constraint audits are the longest jobs by far, and each runs on one thread:
 
-==========================  ========  ========  ===========
+============================  ========  ========  ===========
 Job (build/signoff/peel_frc)  Start     End       Minutes
-==========================  ========  ========  ===========
-timing/func/SS/audit         06:26     07:49     82
-timing/shift/SS/audit        07:51     08:44     52
-timing/shift/FF/sta          05:52     06:01     8
-ir/VSS, ir/VDD               06:08     06:24     7 each
-timing/*/sta (other four)    04:53     06:08     5 to 7 each
-power/power                  05:25     05:30     5
-drc/window*                  05:39     07:01     2 to 3 each
-routing/tile*                05:30     08:56     1 to 3 each
-==========================  ========  ========  ===========
+============================  ========  ========  ===========
+timing/func/SS/audit           06:26     07:49     82
+timing/shift/SS/audit          07:51     08:44     52
+timing/shift/FF/sta            05:52     06:01     8
+ir/VSS, ir/VDD                 06:08     06:24     7 each
+timing/\*/sta (other four)     04:53     06:08     5 to 7 each
+power/power                    05:25     05:30     5
+drc/window\*                   05:39     07:01     2 to 3 each
+routing/tile\*                 05:30     08:56     1 to 3 each
+============================  ========  ========  ===========
 
 The jobs that read the flat top (the timing sessions, the IR solver and the audits) ran one after
 another, never two at once, although eight jobs were allowed: from 04:53 to 08:56 each started
