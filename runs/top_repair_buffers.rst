@@ -60,5 +60,19 @@ Router violations, route and each ECO round        0                  0
 Power at TT, router's report (default activity)    51.2 mW            48.8 mW
 =================================================  =================  =================
 
-The layout of record top-final-4 has this change with the others of its run; its cells, area,
-sign-off power, IR drop and setup are given in ``top_signoff.rst``.
+The layout of record top-final-4 has this change with the others of its run (the spine grid, the
+hold changes and the ports round), so its figures against top-final-3's show them all together:
+
+=================================================  =================  =================
+                                                   top-final-3        top-final-4
+=================================================  =================  =================
+Route stage: repair buffers (design repair)        21,853             128
+Standard cells / cell area, routed (um2)           94,857 / 10,657.7  63,117 / 8,785.9
+Sign-off power at TT                               306.6 mW           304.8 mW
+Own IR check, VDD / VSS                            1.296% / 1.770%    0.816% / 1.064%
+Sign-off setup at SS                               +11.5 ps           +19.2 ps
+Sign-off hold at FF                                +10.9 ps           +4.8 ps
+=================================================  =================  =================
+
+Sign-off figures are those of top-signoff-2 and top-signoff-3; the own IR check of top-final-4 used
+the instance powers of top-power-ir (``top_ir_grid.rst``).
