@@ -43,6 +43,7 @@ slice-release-1     frc_slice   286c9bc                  release      +81.2     
 slice-ir-feeds-3    frc_slice   286c9bc, top-final-4     IR only      --        --        --         --           --       --            top_ir_grid
 top-power-ir        peel_frc    286c9bc                  power, IR    --        --        --         --           --       --            top_ir_grid
 top-drc-seed2, 3    peel_frc    286c9bc                  DRC only     --        --        --         --           --       --            top_signoff
+handoff-2           both        286c9bc                  hand-off     +29.8     0         +5.2       --           --       --            handoff
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
@@ -64,7 +65,8 @@ the same with the release bars. Slice-ir-feeds-3 (``make slice-feeds``, called
 slice-signoff-ir-feeds-3 in the records) is the slice's IR check fed at the crossings of
 top-final-4's grid; top-power-ir is the power and IR checks of top-signoff-3 run alone on the
 same layout, for the own IR check's powers; top-drc-seed2 and -3 are the DRC check with two
-other draws of windows.
+other draws of windows; handoff-2 is ``make handoff`` on both layouts of record, whose timing here is
+the top's one-corner sessions on the flow's extraction.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
 main figures of each level's recorded run, which the record check compares with every later run.

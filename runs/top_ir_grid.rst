@@ -29,7 +29,7 @@ Sign-off, worst of the spine's cells                   sign-off    1.18 /       
                                                                    1.66         0.82         0.96
 Sign-off, worst point (a slice's draw point)           sign-off    3.77 /       3.93 /       3.93 /
                                                                    3.01         3.07         3.07
-Sign-off power at TT, mW                               sign-off    306.6        307.5        305
+Sign-off power at TT, mW                               sign-off    306.6        307.5        304.8
 =====================================================  ==========  ===========  ===========  ============
 
 The own check's figures are laypnr's solver, with each slice's current spread over the nodes of its

@@ -1,20 +1,250 @@
 Top to GDS and sign-off
 =======================
 
-Run top-final-3 is the top's layout of record: the placement, clock tree, routing, three ECO rounds
-and the finish to GDS by make on commit 9ceb840 (8 threads), on the slice views and GDS of run
-slice-signoff-1, with the power grid of commit 2e13a5d. Run top-signoff-2 is the whole sign-off run
-of that layout (``signoff run signoff/peel_frc.toml -j 8 --record``). The records of the earlier
-layout, top-final-2 with the first grid, follow under "Earlier layout".
+Run top-final-4 is the top's layout of record: the whole chain from synthesis to GDS by make, at 8
+threads, on the slice views and GDS of the slice's layout of record (slice-signoff-2 and -3), with
+the spine grid of commit 61f3157, the tool hooks of b0ff780, the clock-tree and ECO changes of
+74a1ade and the ports and ends rounds of cee914d. Run top-signoff-3 is its whole sign-off run
+(``signoff run signoff/peel_frc.toml -j 11 --record``). The records of the earlier layouts follow:
+top-final-3 with its whole run top-signoff-2, and top-final-2 with the first grid.
+
+Layout of record: top-final-4
+-----------------------------
+
+Stages
+~~~~~~
+
+make rebuilt every stage from an empty build folder (commit 286c9bc), from synthesis (35,559
+cells, the same netlist as at top-final-3) to the GDS in 28 minutes, 23 of them in the ports and
+ends rounds' twelve one-corner timing sessions, which make runs one after another unless given
+``-j``.
+
+===============  ======================================================  ==============  ==========
+Stage            Result                                                  Setup / hold    Run time
+===============  ======================================================  ==============  ==========
+6 clock tree     tree from a root at the spine's centre; each             -54.8 / +6.1    37 s
+                 tile-state bank's clock tapped near the mean arrival;
+                 1,872 hold cells
+7 route          128 buffers in the design repair (coupling cures off);  +2.0 / -10.1    1 min
+                 4,429 hold cells inside the setup repair (its last
+                 pass stopped at the buffer limit, RSZ-0508); 4,246
+                 tracks over the adjusted capacity; 0 router violations
+8 ECO, func      276 hold cells; 567 nets routed again                   +22.4 / +6.1    18 s
+8 ECO, shift     39 hold cells, no cell made smaller; 73 nets routed     met / met       14 s
+8 ECO, last      nothing failed, database passed on                      +22.4 / +6.1    4 s
+8 ECO, ports     37 input hold cells on 30 paths taken out; 34 nets      +38.6 / -9.2    12 min
+                 routed again (six one-corner sessions first)
+8 ECO, ends      2 hold cells before the two pool ends that the six      +38.6 / +1.4    11 min
+                 sessions found under 6 ps; 3 nets routed again
+final            fill, database, DEF, netlist, SPEF per corner, GDS      +38.6 / +1.4    2 min
+===============  ======================================================  ==============  ==========
+
+Setup is at SS and hold at FF in the router's view, which times SS and FF in one session on its
+own extraction; the ports round's -9.2 ps and the final +1.4 ps are that view's, while the
+one-corner sessions on the same extraction read +5.2 ps at FF after the ends round (hand-off
+reports) and sign-off reads +4.8 ps (below). The final report of the flow:
+
+::
+
+    corner   setup_ps  setup_tns    hold_ps   hold_tns
+    SS           38.6        0.0        6.3        0.0
+    TT          173.9        0.0        8.4        0.0
+    FF          239.5        0.0        1.4        0.0
+    slew violations 0, capacitance 0, fanout 0
+
+The routed top has 63,117 standard cells (8,785.9 um2) against 94,857 (10,657.7 um2) at
+top-final-3, and 2,456,390 um of signal wire. The first build of this layout, at commit cee914d,
+gave the same final report to the last digit; its build folder was lost with the machine, so no
+byte comparison of the two was made.
+
+Own checks on top-final-4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  ====================================================================
+Check                                   Result
+======================================  ====================================================================
+``make check-scan-peel_frc``            126 chains shift a flush and a pattern, 38,353 flops, longest 388,
+                                        0 failing
+``make check-cells-peel_frc``           63,123 instances all in the approved view; SLVT 14.32% of
+                                        instances (9,040 of 63,117 standard cells), 10.68% of cell area
+``make check-targets-peel_frc``         four slices R0, MY, MX, R180; channels 10.584 um; spine 140.4 um;
+                                        ports on their edges; supplies on M8 and M9; chains as reported
+``make flat-timing``                    func and shift at SS and FF pass (see below)
+``make clock-report-peel_frc``          passes at SS and FF: each slice's mean register arrival lies -10.2
+                                        to +0.3 ps after its earliest launching top register at SS, within
+                                        the 15 ps that the slice's input budgets assume
+``make check-bump-plan``                the committed bump plan is the final grid's (80 VDD, 77 VSS bumps)
+``make check-ir-peel_frc``              passes: VDD 0.816% (5.71 mV at ``load_slew24996``), VSS 1.064%
+                                        (7.45 mV at ``load_slew25060``) against 1.75%, with the
+                                        instance powers of run top-power-ir (``top_ir_grid.rst``)
+``make slice-feeds``                    the slice fed at the 774 VDD and 817 VSS crossings of the final
+                                        grid reads 0.518% and 0.653% against its 0.75%
+                                        (slice-signoff-ir-feeds-3)
+``make reset-x``                        both levels' RTL and synthesized netlists: no control output
+                                        unknown after reset; the self-test fails on a removed reset
+``make checks-selftest``,               each check fails on its broken input with the fault's message
+``make timing-selftest``
+======================================  ====================================================================
+
+The four-state reset check simulates the synthesized netlists, which did not change from
+top-final-3; the routed netlists were not simulated for reset.
+
+Flat timing of top-final-4, worst slack in ps by path group (``make flat-timing``):
+
+=============  ==============  ==============  ==============  ==============
+Group          func SS setup   func FF hold    shift SS hold   shift FF hold
+=============  ==============  ==============  ==============  ==============
+into slices    +37.0           +50.4           +113.8          +50.4
+out of slices  +106.5          +18.8           +55.6           +18.8
+inside slices  +64.0           +8.2            +27.5           +8.2
+core_clk       +29.9           +4.6            --              --
+apb_clk        +3,940.2        +18.1           --              --
+scan_clk       --              --              +13.6           +4.6
+=============  ==============  ==============  ==============  ==============
+
+Sign-off
+~~~~~~~~
+
+Run top-signoff-3 is the whole sign-off run of top-final-4 (``signoff run signoff/peel_frc.toml -j
+11 --record``, commit 286c9bc, into ``build/signoff/peel_frc``), with the slice's views and GDS of
+the slice's layout of record. A first start at 13:52 was killed by the kernel's out-of-memory
+killer at about 14:45, when the command's own process held 11 GB and CI, the slice's release run,
+the top's power and IR checks run alone and two DRC runs with other seeds shared the 48 GB
+machine; it had passed 19 checks, none failed. The run was started again at 15:13 with only the
+two DRC runs beside it, and ran for 2 hours 11 minutes (7,837 s) against 4 hours 17 minutes for
+top-signoff-2. It wrote the top's figures into ``signoff.csv``. Its verdict (check lines; the
+long notes are left out, and the two IR rows' reasons, which are ``tb/pending``'s, are cut):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 65 s
+    PASS  structure    6 of 6 items passed, 69 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  equiv        6 of 6 items passed, 121 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        12 of 12 items passed, 141 s
+    PASS  rtl          6 of 6 items passed, 158 s
+    PASS  coverage     3 of 3 items passed, 171 s
+    PASS  gatesim      16 of 16 items passed, 643 s
+    PASS  mutants      2 of 2 items passed, 896 s
+    PASS  lvs          7 of 7 items passed, 949 s
+    PASS  power        4 of 4 items passed, 1426 s
+    PASS  grid         7 of 7 items passed, 1784 s
+    PASS  crossings    8 of 8 items passed, 2037 s
+    PASS  drc          3 of 3 items passed, 2053 s
+            note: the deck ran on 336 of the die's 1677 windows; --seed draws others
+            note: 171931 markers lie in 11 rules that stock blocks break too, and are not judged
+    PASS  parasitics   3 of 3 items passed, 2239 s
+    PASS  electrical   13 of 13 items passed, 2239 s
+    PASS  slack        36 of 36 items passed, 2240 s
+    PASS  corners      17 of 17 items passed, 2241 s
+    PASS  placement    4 of 4 items passed, 5108 s
+    PASS  exceptions   3 of 3 items passed, 6852 s
+    PASS  clocks       13 of 13 items passed, 6853 s
+    PASS  sdc          21 of 21 items passed, 6866 s
+    PASS  constrained  19 of 19 items passed, 6871 s
+    OPEN  ir           0 of 2 items passed, 7152 s
+            fail drop/VDD: 3.9253 % (at most 1.75), 27.5 mV at u_slice1 (291.408, 353.16) [open: tool: ...]
+            fail drop/VSS: 3.073 % (at most 1.75), 21.5 mV at u_slice2 (93.96, 74.525) [open: tool: ...]
+    PASS  macros       11 of 11 items passed, 7229 s
+    PASS  routing      6 of 6 items passed, 7815 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN peel_frc (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The run's length is still the chain of flat one-thread jobs, which ran one after another as in
+top-signoff-2 (``top_signoff_time.rst``), but each was shorter on the smaller netlist: the
+functional audit took 44 minutes (15:54 to 16:38, against 82), the shift-mode audit 29 (16:38 to
+17:07, against 52), and the IR solver 4 to 5 minutes a rail. DRC's 336 windows ran from 15:27 to
+15:47, beside that chain, with about 920,000 fewer V8 cuts in the layout.
+
+Timing of top-signoff-3, worst slack over all path groups in ps (the slack check's reports):
+
+=====  ======  ===========  ==========
+Mode   Corner  Setup WNS    Hold WNS
+=====  ======  ===========  ==========
+func   SS      +19.2        +8.6
+func   TT      +158.0       +11.7
+func   FF      +221.6       +4.8
+shift  SS      +6,961.0     +7.9
+shift  TT      +7,279.2     +5.5
+shift  FF      +7,461.7     +4.1
+=====  ======  ===========  ==========
+
+The worst setup path runs from ``exp1_data[339]`` through its input buffer and three hold cells
+(HB3, HB2, HB3, 295 ps at SS) into ``u_export_pool.g_entry[3].word_q[339]``; the next are
+``exp0_data[320]`` (+23.9 ps) and ``l2_rsp_data[93]`` (+24.2 ps). The hold cells on those inputs
+are the ones that the 0 ps least input delays require at FF (``top_hold_cells.rst``). At top-final-3
+the worst was +11.5 ps on an L2 response input. The worst hold paths at FF are pool register to
+register (+4.8 ps) in functional mode and ``u_core_regs.core_ready`` into the APB side's
+synchronizer (+4.1 ps) in shift mode, where both clocks are the one scan clock.
+
+The IR check fails at the slices' draw points alone, as in top-signoff-2, and its two rows stand in
+``tb/pending`` with reasons starting 'tool:': 3.93% on VDD at u_slice1 and 3.07% on VSS at
+u_slice2, of which 2.07% and 1.85% lie along the slice's own pin straps; the spine's own cells read
+0.73% and 0.96%. ``top_ir_grid.rst`` gives the current file's lines, the strap shares and the
+grid's before-and-after table.
+
+DRC with other seeds
+~~~~~~~~~~~~~~~~~~~~
+
+The drc check draws a sample of the die's windows. Runs top-drc-seed2 and top-drc-seed3 are
+``signoff run signoff/peel_frc.toml --only drc --seed N -j 2`` on the same GDS, each into its own
+folder (``build/signoff/top_drc_seed2`` and ``top_drc_seed3``):
+
+========================  ===========  ========  ======================================  =========
+Run                       Seed         Windows   Markers in rules not judged             Result
+========================  ===========  ========  ======================================  =========
+top-signoff-3             the default  336       171,931 in 11 rules                     pass
+top-drc-seed2             2            336       172,345 in 12 rules                     pass
+top-drc-seed3             3            336       171,076 in 12 rules                     pass
+========================  ===========  ========  ======================================  =========
+
+Each run checked the GDS against the database (no wire, via, pin or cell missing) and ran the
+deck's 258 rules on its 336 windows of the die's 1,677, with no judged violation. The markers lie in
+rules that the command counts but does not judge, since stock blocks break them too: most in
+V5.M6.AUX.2, V4.M5.AUX.2 and V2.M3.AUX.2, then M1.S.2, LIG.S.4-5, M4.S.5, V7.M8.AUX.2 and M5.S.5;
+the two seeds add LIG.LISD.S.7 (8 and 4 markers). The command does not list a run's windows. Taking
+each window file's extent of its diffusion shapes as its place, the three draws cover about 567
+different windows, a third of the die's, with about 200 in common between any two; this estimate
+is this record's, not a figure of the command. Each seed run took about 115 minutes at two jobs.
+
+Not run or unchecked
+~~~~~~~~~~~~~~~~~~~~
+
+- ``make signoff`` as one command from a clean checkout did not run in this work. The layouts of
+  both levels were rebuilt by make from an empty build folder on a new machine and gave the same
+  final reports as their first builds, and every step that ``make signoff`` makes was run as its
+  own target (the layouts, both sign-off runs, the own checks, ``make slice-feeds`` and
+  ``make handoff``), but not in one invocation.
+- The top's ``signoff run --release`` was not run: it takes as long as a whole run, and by the
+  command's rules it fails on the two IR rows of ``tb/pending``.
+- Crosstalk is checked by no check of the project or of sign-off, and the router's coupling cures
+  are turned off (``top_repair_buffers.rst``).
+- The four-state reset check simulated the synthesized netlists, not the routed ones.
+
+
+Layout top-final-3
+------------------
+
+Run top-final-3 was the layout of record before top-final-4: the placement, clock tree, routing,
+three ECO rounds and the finish to GDS by make on commit 9ceb840 (8 threads), on the slice views
+and GDS of run slice-signoff-1, with the power grid of commit 2e13a5d. Run top-signoff-2 is the
+whole sign-off run of that layout (``signoff run signoff/peel_frc.toml -j 8 --record``).
 
 Power grid
-----------
+~~~~~~~~~~
 
 The first grid's IR check read 8.96% on VDD and 8.83% on VSS at the slices' pins against the top's
 1.75% (top-signoff-rest, below). An own analysis of that layout with laypnr's solver, at the same
 bump plan and powers, read 8.80% on VDD and put most of the drop along the 0.544 um M8 straps
 between the M9 straps, which carry the current sideways to the via stacks; trial grids on the same
-placement, analysed the same way, then chose the present one:
+placement, analysed the same way, then chose the grid of top-final-3:
 
 ==========================================================  ============  ===============
 M8 straps (a VDD and a VSS strap each pitch)                 VDD drop      worst point
@@ -30,8 +260,8 @@ M8 straps (a VDD and a VSS strap each pitch)                 VDD drop      worst
 These trial figures are laypnr's, not sign-off's, and the trials were not routed; each rebuilt the
 grid on the placement of top-final-2. The trials of 2.0 um every 21.6 um and 1.0 um every 10.8 um
 were analysed before the flops' powers were read (11,325 flops at no power); the trial of 2.0 um
-every 10.8 um read 1.76% both with and without them. The present grid
-is the last row with three rows of cuts in the spine's stacks (``flow/peel_frc/pdn.tcl``). Its
+every 10.8 um read 1.76% both with and without them. That grid
+was the last row with three rows of cuts in the spine's stacks (``flow/peel_frc/pdn.tcl``). Its
 first trial route left 29 shorts between the router's wires and the slices' M5 pins, in line with
 spine straps that pdngen had lengthened to the port edge to reach an M8 strap there; the pdn
 stage now clears the 2.0 um band along each port edge of supply shapes above M4. A first version
@@ -39,7 +269,7 @@ cleared 2.3 um and took the vias off the VSS rail of the last logic row, whose c
 0.4 V on VSS in the own analysis; that was found before routing.
 
 Stages
-------
+~~~~~~
 
 ===============  ======================================================  ==============  ==========
 Stage            Result                                                  Setup / hold    Run time
@@ -66,7 +296,7 @@ The clean-checkout build (``make signoff`` in a fresh clone of commit 46df1f8, s
 a final DEF and netlist byte-identical to this run's.
 
 Own checks on top-final-3
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======================================  ====================================================================
 Check                                   Result
@@ -102,7 +332,7 @@ scan_clk       --              --              +28.4           +11.2
 =============  ==============  ==============  ==============  ==============
 
 Sign-off
---------
+~~~~~~~~
 
 Run top-signoff-2 is the whole sign-off run of top-final-3, started with eight jobs and
 ``--record``, into ``build/signoff/peel_frc``. It ran for 4 hours 17 minutes and ended
@@ -217,7 +447,7 @@ M5 segment), and reads 1.296% on VDD and 1.770% on VSS, which fails by 0.02%, at
 the spine's last rows beside the north slices.
 
 Clean checkout
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 ``make signoff SIGNOFF_JOBS=4 LAYOUT_THREADS=4`` ran in a fresh clone of commit 46df1f8 (run
 clean-signoff), beside top-signoff-2. It synthesized and laid out both levels, and the top's final

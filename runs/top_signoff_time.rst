@@ -58,5 +58,6 @@ The top's grid has 8 x 16 cuts in each M8-to-M9 via array instead of 17 x 35, wh
 920,000 V8 cuts out of the layout that the routing check and DRC read (1,195,950 V8 shapes in the
 routing check's log of top-signoff-2).
 
-The effect on the whole run is given in the record of the new layout's sign-off run
-(``top_signoff.rst``).
+On the layout of record top-final-4 the whole run top-signoff-3 took 2 hours 11 minutes at
+``-j 11``: the same one-after-another chain, with the functional audit at 44 minutes and the shift
+audit at 29 on the smaller netlist (``top_signoff.rst``).
