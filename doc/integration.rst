@@ -6,60 +6,157 @@ Peel-FRC is delivered as one hard block, ``peel_frc``, with its four
 ``frc_slice`` instances and 38 SRAM macros inside. It sits between shading's
 two export links, L2 and the depth unit of one render backend, and the GPU
 carries 16 copies of it. The chip sees one abstract, one timing model per
-corner and the ports given in the Peel-FRC interface.
+corner and the ports given in the Peel-FRC interface. These notes give what
+the chip needs to place, power, clock and test the block from its views.
+
+Figures name the run that made them, and the runs table and records are in
+``runs/``. The limits are the specification's (Peel-FRC specification,
+section Targets).
 
 
-Hand-off views
-==============
+Hand-off set
+============
 
-The Makefile builds every view from a clean checkout with the installed tools.
-None of them is committed.
+``make handoff`` writes the set of each level into its ``handoff/`` folder
+(``build/peel_frc_pd/handoff`` and ``build/frc_slice/handoff``), with a
+``SHA256SUMS`` file over every file in it. Make first brings the layout and
+the views up to date. The IR reports are taken from the analyses that have
+run on that layout. Nothing in the set is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 24 76
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - The routed top merged with the four slices and the SRAM macros of the
-       kit.
-   * - LEF
-     - Abstract of ``peel_frc``: outline, signal pins on M4, M6 and M7,
-       power pins on M9, and obstructions on M1 to M9 elsewhere.
-   * - Liberty
-     - Timing model of ``peel_frc`` at each corner: SS (0.63 V, 100 C), TT
-       and FF. Written from the routed block with its extracted parasitics.
-       The SRAM macros have a typical-only view with a 10% derate, so every
-       figure that rests on them is an estimate.
-   * - Netlist
-     - Verilog of the routed top and of ``frc_slice``, with scan stitched.
-   * - SPEF
-     - Parasitics of the top and of ``frc_slice``. ASAP7 has one RC set, so
-       each level has one SPEF for all corners.
-   * - SDC
-     - Constraints of the functional mode and the shift mode, with the port
-       delays below.
+   * - ``final.gds``
+     - The routed level. At the top the four slices and the kit's standard
+       cells are merged in. The SRAM macros are empty cells (see Memories).
+   * - ``peel_frc.lef``, ``frc_slice.lef``
+     - Abstract: outline, pins and obstructions.
+   * - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``
+     - Timing model of each corner, each written in a session with only that
+       corner loaded and from the SDC without its input driving cell, so that
+       no driver delay enters the arcs. Functional mode only.
+   * - ``final.v``
+     - Routed netlist with scan stitched, without fill and tap cells. The
+       top's netlist instantiates ``frc_slice`` as a cell.
+   * - ``*_SS.spef``, ``*_TT.spef``, ``*_FF.spef``
+     - Parasitics of the level. ASAP7 has one set of extraction rules, so the
+       three files hold the same extraction.
+   * - ``peel_frc.sdc``, ``frc_slice.sdc``
+     - The committed constraints of both modes. The mode is taken from the
+       environment variable ``SIGNOFF_MODE`` (``func`` by default or
+       ``shift``), and the port budgets call the sign-off command's SDC helper
+       (``/opt/signoff/sdc.tcl``) to count from the mean clock arrival at the
+       level's registers, so the file is read only where that command is
+       installed.
+   * - ``*_func.sdc``, ``*_shift.sdc``
+     - The same constraints for one mode, as the timer holds them after
+       reading the committed file on this layout at SS. Each port budget is
+       given with the register clock pin whose arrival is nearest the mean
+       (``-reference_pin``). Times are in ps and capacitance in fF, the
+       library units. These files need no helper.
+   * - ``final.odb``
+     - The final database of the level.
+   * - ``setup_view.tcl``
+     - The set-up script of the approved view (see Approved view).
+   * - ``scan_chains.rpt``
+     - The top's chain order: chain, position and flop (top only).
+   * - ``reports/timing_MODE_CORNER.rpt``
+     - Timing of each mode at each corner (see Timing reports).
+   * - ``reports/ir.rpt``
+     - Static IR drop of each rail with its worst pins (see Power).
 
-The block uses only the approved cell view (no xp25 or xp33 cell, no xp5 XOR
-or XNOR). Any cell that the chip adds at the block's boundary must come from
-the same view.
+Timing reports
+--------------
+
+``scripts/handoff_timing.tcl`` runs in openroad once for each level, mode and
+corner, with only that corner's libraries loaded. It reads the level's
+``final.v`` and SPEF of the corner, and at the top the slices' abstract and
+timing view of the corner, so the top is timed as the chip will time it.
+The committed SDC is read after the parasitics with the clocks propagated, as
+the sign-off command reads it. Each report gives the worst setup and hold
+slack, the total negative slack and the failing endpoints, the worst slack of
+every path group, the worst setup and hold path, clock latency and skew, the
+slew and capacitance violators, the highest fanouts, and five paths of each
+path group with their clock paths.
+
+The reports time the flow's SPEF, which is not the sign-off command's own
+extraction, and the timing views are written from the same SPEF. The
+sign-off figures bind. On the same worst paths the two differ in either
+direction, by up to 17 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Functional mode
+     - Hand-off report (handoff-2)
+     - Sign-off
+     - Sign-off run
+   * - Slice, setup at SS
+     - +64.6 ps
+     - +81.2 ps
+     - slice-signoff-3
+   * - Slice, hold at FF
+     - +8.2 ps
+     - +7.8 ps
+     - slice-signoff-3
+   * - Top, setup at SS
+     - +29.8 ps
+     - +19.2 ps
+     - top-signoff-3
+   * - Top, hold at FF
+     - +5.2 ps
+     - +4.8 ps
+     - top-signoff-3
+
+At the top the worst setup paths are inputs in both: the hand-off report's
+runs from ``l2_rsp_data[93]`` into the east response register (+24.2 ps in
+sign-off), and sign-off's from ``exp1_data[339]`` through its input buffer
+and three hold cells into an export pool entry. The hold cells there are the
+ones that the 0 ps least input delay requires at FF.
+No path fails in either mode at any corner in the hand-off reports, and no
+pin breaks a slew or capacitance limit. Neither Liberty nor the SDC sets a
+fanout limit, so the reports list the highest fanouts (64 in both levels' reports) instead of violators.
+
+
+Approved view
+=============
+
+Every cell of both levels comes from the approved view, and any cell that
+the chip adds at the block's boundary must come from it too. The view is
+derived from the installed ASAP7 platform by ``scripts/setup_view.tcl``
+(``make view``), which writes a copy of the platform's Liberty files of every
+corner and threshold, and of its cell LEFs, without the cells that the
+yield data does not approve:
+
+- every xp25 and xp33 cell,
+- the xp5 XOR and XNOR cells (``XOR2xp5``, ``XNOR2xp5``).
+
+That removes 35 cells of each of the three thresholds, 105 Liberty cells per
+corner, and the script stops unless as many leave the LEFs. It also
+writes the don't-use list of the flow (scan flops come only from the scan
+swap and clock gates only from the RTL wrapper) and the list of Liberty files
+of each corner. The own cell check (``make check-cells-peel_frc``) found
+every routed cell of both levels in the view, with 14.3% SLVT instances at
+the top and 4.2% in the slice against 28% (runs top-final-4 and
+slice-signoff-3).
 
 
 Outline, pins and layers
 ========================
 
-The block is built around the slice's abstract: two slices and a 10.584 um
-channel across, and two slices, a 102.6 um spine and two 5.4 um port rows
-high. With the present slice abstract (196.992 x 131.76 um) the outline is
-404.568 x 376.92 um (0.1525 mm2). The slice's routing is not closed yet, and
-the outline follows the slice's final abstract, so the LEF gives the final
-size. The positions below are from the top's floorplan on the present
-abstract, measured from the block's south-west corner.
+The block is 385.56 x 427.68 um (0.1649 mm2): two slice outlines and a
+10.584 um channel across, and two slices, a 140.4 um spine and two 5.4 um
+port rows high. The pins below are those of the abstract of run
+top-final-4, measured from the block's south-west corner. Every signal pin
+is on the outline's edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 12 40 22
+   :widths: 30 10 40 20
 
    * - Pins
      - Edge
@@ -67,54 +164,141 @@ abstract, measured from the block's south-west corner.
      - Layer
    * - ``exp0_*``, ``exp1_*``
      - north
-     - bit by bit in pairs, folded out from the centre, x = 64 to 340 um
+     - bit beside bit in pairs, folded out from the centre,
+       x = 54.9 to 330.3 um, with valid and ready at x = 192 to 193 um
      - M7
    * - ``l2_req_*``
      - south
-     - west of the channel, x = 128 to 196 um
+     - west of the channel, x = 118.4 to 186.4 um
      - M7
    * - ``l2_rsp_*``, ``l2_link_up``
      - south
-     - east of the channel, x = 209 to 275 um
+     - east of the channel, x = 199.1 to 265.1 um
      - M7
    * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
      - south
-     - in the channel, x = 200 to 204 um
+     - in the channel, x = 190.9 to 194.7 um
      - M7
    * - ``apb_*``, ``pclk``, ``presetn``
      - south
-     - south-east corner, x = 392 to 403 um
+     - south-east corner, x = 372.9 to 383.4 um
      - M7
    * - ``dep_in_*``
      - west
-     - middle of the spine, y = 164 to 213 um
-     - M4 and M6
+     - middle of the spine, y = 189.2 to 238.3 um
+     - M4 and M6, alternately
    * - ``dep_out_*``
      - east
-     - middle of the spine, y = 164 to 213 um
-     - M4 and M6
-   * - ``scan_in``, ``scan_out``
+     - middle of the spine, y = 189.2 to 238.3 um
+     - M4 and M6, alternately
+   * - ``scan_in[*]``, ``scan_out[*]``
      - west and east
-     - ends of the spine's edges, each slice's chains on its own side and
-       the top's chains split between the two south ends
+     - along the spine's edges, y = 144.6 to 283.0 um, each slice's chains
+       on its own side and the top's split between the two sides
      - M4 and M6
 
-The block routes signals on M1 to M7, and M8 and M9 over the block carry its
-power grid. The chip routes no signal over the block.
+The block routes signals on M1 to M7. M8 and M9 carry its power grid.
+
+Keep-outs
+---------
+
+- The abstract obstructs M1 to M9 and the threshold layers over the whole
+  outline. The chip places no cell and routes no wire over the block, and
+  reaches each pin from outside on the pin's own layer.
+- The north and south port rows (5.4 um) and the channel between the slices
+  hold no cells, so the wires from the edge pins reach the spine directly.
+  These keep-outs lie inside the outline and ask nothing of the chip.
+- Each slice keeps a 2.0 um halo along its port edge, where the top holds
+  no supply shape above M4.
 
 
 Power
 =====
 
-The block has one supply net (VDD) and one ground (VSS), with pins on M9. At
-the typical corner it is estimated to draw about 280 mW, about 1.8 W/mm2 over
-the present outline.
+The block has one supply (``VDD``) and one ground (``VSS``). Their pins are
+the M9 straps of the top's grid, 4.0 um wide over the whole height: ``VDD``
+at x = 0, 22.5, 45 um and on every 22.5 um to 360 um, ``VSS`` at
+x = 11.25 um and every 22.5 um to 371.25 um. The abstract also shows the ends
+of the M8 straps and of the cell rails at the west and east edges. The chip
+connects to the M9 straps only.
 
-The 2.5% static IR-drop budget is spent inside the block, 0.75% in a slice
-and 1.75% in the top from the M9 pins down. The block's IR check assumes a
-VDD and a VSS bump every 45 um or closer in each direction over the whole
-outline. The chip must feed the M9 pins at that pitch or better, and any drop
-in the chip's own grid above M9 comes on top of the block's budget.
+Bump plan
+---------
+
+The block's IR drop holds only with bumps on its M9 straps at the plan's
+pitch. Rows of ``VDD`` and ``VSS`` bumps alternate every 22.5 um. Along a row
+each rail has a bump every 45 um, and the next row of the same rail, 45 um
+away, is shifted by 22.5 um onto the straps between. That gives 80 ``VDD``
+and 77 ``VSS`` bumps. ``signoff/peel_frc.bumps.toml`` holds the plan with
+three feed points on the strap under each pad (240 and 231 points).
+``scripts/bump_plan.py`` writes it from the final grid, and
+``make check-bump-plan`` fails when the committed plan differs. The IR
+analyses take each feed point as an ideal source, so any drop above M9 in the
+chip's grid and package comes on top of the block's budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Load at TT (0.7 V)
+     - Power
+     - Current per rail
+     - Run
+   * - Block
+     - 304.8 mW
+     - 435 mA
+     - top-signoff-3
+   * - Each slice
+     - 65.8 mW (51.4 mW in its memories)
+     - 94 mA
+     - slice-signoff-3
+   * - Spine with the tile-state banks
+     - 41.5 mW
+     - 59 mA
+     - top-signoff-3
+   * - Per bump, block current evenly shared
+     - --
+     - 5.4 mA (``VDD``), 5.7 mA (``VSS``)
+     - top-signoff-3
+
+The activity comes from the testbench's sustained workload run without cell
+delays, and the memories count only their Liberty power and the configured
+4 mW and 2 mW per macro, so these figures are estimates.
+
+IR-drop budget
+--------------
+
+The specification allows 2.5% of the supply on each rail, shared out between
+the levels because their drops add. A slice has 0.75% from its M5 pins to its
+cells, and the top has 1.75% from the bumps to the slices' pins and the
+spine's cells.
+
+- The slice's drop is counted in the slice, from its own pins. Its sign-off
+  run feeds each rail over all 43 M5 pin straps and reads 0.40% on ``VDD``
+  and 0.62% on ``VSS`` (slice-signoff-3). Fed only where the top's final M8
+  straps cross those pins, it reads 0.52% and 0.65%
+  (slice-signoff-ir-feeds-3, on the final grid of top-final-4).
+- The top's drop is counted from the bumps to the slices' pins. The own
+  check ``make check-ir-peel_frc`` spreads each slice's current over the
+  nodes of its supply pins, so the drop inside the slice is not counted
+  twice. It reads 0.816% on ``VDD`` and 1.064% on ``VSS`` (top-final-4, with
+  the instance powers of top-signoff-3), the worst at slew buffers in the
+  spine's last logic row beside the north slices. With the slice's drop fed
+  at the top's stacks the block's totals are 1.33% on ``VDD`` and 1.72% on
+  ``VSS`` against 2.5%.
+- The sign-off command's IR check draws each slice's current at one point of
+  each of its pin straps, so its figure at the slices holds drop along the
+  slices' own straps. It reads 3.93% on ``VDD`` and 3.07% on ``VSS``
+  (top-signoff-3), of which about 2.1% and 1.9% lie along the slice's own
+  0.12 um straps next to the draw points, and 0.73% and 0.96% at the spine's
+  cells. Both rows are listed as misses of the tool, with the own check
+  standing in.
+
+The top's ``reports/ir.rpt`` gives both analyses per rail with their worst
+ten pins, and the slice's gives its sign-off run and, where it has run on the
+slice's present layout, ``make slice-feeds``. The report is taken from those
+runs as they stand. It fails when one of them is missing or older than the
+layout, never on the figure itself.
 
 
 Clocks and resets
@@ -144,52 +328,116 @@ Clocks and resets
      - Active low, asserted for at least 3 ``pclk`` cycles with ``pclk``
        running. Synchronized inside on both edges.
 
-Either reset may be asserted alone and at any time, and no sequence between
-them is required. The Peel-FRC specification, section Reset of one domain,
-says what each does. The depth-return bus passes through a core reset.
+Latency and skew at the ports
+-----------------------------
 
-At the ports a core reset acts as follows, where R1 is the first rising edge
-of ``clk`` at which ``rst_n`` is low and D1 the first at which it is high
-again. The Peel-FRC interface, section Reset at the ports, gives every port.
+Every port budget counts from the mean clock arrival at the block's own
+registers, as the SDC's helper measures it and as the timing models give it.
+The budgets therefore assume that the chip's registers on these paths are
+clocked together with that mean arrival, 663.4 ps after the edge at ``clk``
+at SS, and any difference between the two comes off a budget. The figures below are the sign-off
+command's clock check of run top-signoff-3 (functional mode). The limit on
+the port registers' spread is 5% of the period (55.5 ps on ``core_clk``).
 
-- ``exp*_ready`` and ``l2_link_up`` can be high up to the cycle after R2 and
-  are low from the cycle after R3. A quad taken at R3 or earlier is lost with
-  the rest of the core state.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk`` mean register arrival
+     - 663.4 ps
+     - 472.0 ps
+     - 364.3 ps
+   * - ``apb_clk`` mean register arrival
+     - 689.4 ps
+     - 482.0 ps
+     - 363.7 ps
+   * - ``core_clk`` port registers, farthest from the mean (9,238 registers)
+     - 11.8 ps
+     - 11.2 ps
+     - 10.3 ps
+   * - ``apb_clk`` port registers, farthest from the mean (80 registers)
+     - 0.7 ps
+     - 0.8 ps
+     - 0.9 ps
+
+The top's clock skew is 31.1 ps and its worst clock-pin slew 25.6 ps at TT
+against 60 ps. Inside the block, each slice's mean register arrival lies -10.2
+to +0.3 ps after its earliest launching top register at SS (-2.9 to +3.0 ps
+at FF), within the 15 ps that the slices' input budgets assume
+(``make clock-report-peel_frc``, top-final-4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Delay outside the block
+     - Clock
+     - Hold (least delay)
+   * - ``exp*``
+     - 500 ps
+     - ``core_clk``
+     - 0
+   * - ``l2_*``
+     - 610 ps
+     - ``core_clk``
+     - 0
+   * - ``dep_*``
+     - 445 ps
+     - ``core_clk``
+     - 0
+   * - ``apb_*``
+     - 5 ns
+     - ``apb_clk``
+     - 0
+   * - ``scan_en``, ``test_mode`` (functional mode)
+     - 100 ps
+     - ``core_clk``
+     - 0
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - 555 ps
+     - ``core_clk``, chain 29 on ``apb_clk``
+     - 0
+   * - every port in shift mode
+     - 2 ns
+     - ``scan_clk``
+     - 0
+
+Every input is timed as driven by a ``BUFx4`` cell, and every output drives
+10 fF. ``rst_n`` and ``presetn`` are bounded to one period of their own
+clock without clock latency and have no hold check.
+
+Reset and link-up sequencing
+----------------------------
+
+Either reset may be asserted alone and at any time, and no order between them
+is required. The Peel-FRC specification, section Reset of one domain, says
+what each does, and the Peel-FRC interface, section Reset at the ports, gives
+every port cycle by cycle. The depth-return bus passes through a core reset.
+Below, R1 is the first rising edge of ``clk`` at which ``rst_n`` is low and D1
+the first at which it is high again.
+
+- ``exp*_ready`` can be high up to the cycle after R2 and ``l2_link_up`` is
+  unchanged up to then. Both are low from the cycle after R3. A quad taken at
+  R3 or earlier is lost with the rest of the core state.
 - ``l2_req_valid`` and ``l2_rsp_credit`` can be high up to the cycle after R3
   and are low from the cycle after R4. L2 ignores both, because
   ``l2_link_up`` is already low.
 - The tile state is initialised at D4 to D259. ``exp*_ready`` and
   ``l2_link_up`` rise in the cycle after D260, so the first quad can be taken
   at D261, and the first response credit is pulsed in the cycle after D261.
+- L2 must have acted on the link going down (dropped partial packets, cleared
+  both credit counts, cancelled unanswered requests) within the 256 cycles of
+  the initialisation, and grants its request credits afresh after
+  ``l2_link_up`` rises. The Peel-FRC interface, section Link up, lists
+  every obligation.
 - The core-ready flag is low from the cycle after R4, and STATUS[0] follows
   it within 3 ``pclk`` cycles. STATUS[0] rises within 3 ``pclk`` cycles
   after ``l2_link_up``.
-
-The port budgets count from the mean clock arrival at the block's registers,
-as the Liberty model gives it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Ports
-     - Delay outside the block
-     - Clock
-   * - ``exp*``
-     - 500 ps
-     - ``core_clk``
-   * - ``l2_*``
-     - 610 ps
-     - ``core_clk``
-   * - ``dep_*``
-     - 445 ps
-     - ``core_clk``
-   * - ``apb_*``
-     - 5 ns
-     - ``apb_clk``
-
-Every input is modelled as driven by a ``BUFx4`` cell, and every output drives
-10 fF.
 
 
 Partners
@@ -201,26 +449,10 @@ Export senders
   and initialisation.
 
 L2
-  L2 must meet the obligations in the Peel-FRC interface, section L2 link:
-
-  - Take every request beat while ``l2_link_up`` is high, and collect
-    packets per slice, since beats of different slices interleave.
-  - Never let the block hold more than 31 request credits. The block works
-    with an L2 that keeps a fill's credit until the fill is answered.
-  - Send a response beat only with a response credit. The block grants one
-    at link up and one each time a slice takes a beat, so L2 holds at most
-    one, and a beat sent without a credit is lost.
-  - Serve the requests of one tile in order, so that a FILL after an EVICT
-    of the tile returns the evicted beats. Answer a FILL with 16 fragment
-    and 4 pointer beats, and a FILL_SPILL with the number of spill beats it
-    asks for.
-  - While ``l2_link_up`` is low, ignore request beats and
-    ``l2_rsp_credit``, send no response, discard partial packets, clear both
-    credit counts, cancel every accepted request that it has not fully
-    answered and drop every response beat not yet sent, and keep complete
-    EVICT packets. L2 must act on the link going down within the 256 cycles
-    of tile-state initialisation, because the block raises the link again
-    after them. It then grants its request credits afresh.
+  L2 must meet the obligations in the Peel-FRC interface, section Obligations
+  of L2. It must never let the block hold more than 31 request credits, and
+  send a response beat only with a response credit, because a beat sent
+  without one is lost.
 
 Depth unit
   The bus has no back-pressure and a fixed latency of 3 ``clk`` cycles. The
@@ -240,30 +472,139 @@ Scan
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 76
 
    * - Port
      - Use
    * - ``scan_en``
      - High while shifting, low for capture and in functional use.
    * - ``test_mode``
-     - High for the whole scan test, low in functional use. It holds every
-       clock gate open.
+     - High for the whole scan test, low in functional use. It opens every
+       clock gate through its test enable.
    * - ``scan_in[125:0]``, ``scan_out[125:0]``
      - One chain each. Bits 29:0 are the top's chains and bit
        ``30 + 24*s + k`` is chain k of slice s.
 
 There are two modes. In the functional mode ``core_clk`` and ``apb_clk`` run
-as above. In the shift mode one 10 ns ``scan_clk`` drives both ``clk`` and
-``pclk``. Every chain holds at most 400 flops of one clock tree. The chains
-are stitched by location after placement, so their order is given by the
-hand-off netlist.
+as above, with ``scan_en`` and ``test_mode`` held low. In the shift mode one
+10 ns ``scan_clk`` drives both ``clk`` and ``pclk``, with ``scan_en`` and
+``test_mode`` high. A chain of buffers at ``pclk`` delays the APB tree to the
+core tree's mean arrival, so that the two register groups shift into each
+other without a hold miss.
+
+Every chain holds at most 400 flops of one clock tree. The top's chains 0 to
+28 hold its 11,240 ``core_clk`` flops (387 or 388 each) and chain 29 its 85
+``apb_clk`` flops. A slice has 24 chains of 282 flops, 271 in the last. The
+chains are stitched by location after placement, so the order is given by
+the hand-off netlist and, at the top, by ``scan_chains.rpt``. The ASAP7 scan
+flop has only an inverted output, so the data inverts along a chain. Every
+one of the 126 chains shifted a flush and a pattern in simulation of the
+routed netlists (``make check-scan-peel_frc``, top-final-4). No ATPG patterns
+are delivered.
 
 
-Status
-======
+Memories
+========
 
-The README keeps the sign-off status, with a table of the targets against the
-measured results, and lists every open item with its figure. These notes claim
-no result. Until the README states that the design is signed off, the
-hand-off views come from the best routed database and carry its open items.
+The block holds 38 SRAM macros of the kit: in each slice four
+``fakeram_256x128``, four ``fakeram7_256x32`` and one ``fakeram7_64x256``, and
+two ``fakeram_256x64`` in the top. The kit gives them a typical view only,
+with no layout.
+
+- Timing through the macros rests on that typical view at every corner,
+  with a 10% derate each way on their cells. Every figure on a path that
+  touches a macro is an estimate.
+- The GDS holds each macro as an empty cell of its LEF outline. DRC and LVS
+  took them as black boxes with their LEF pins. The chip must merge the real
+  macros' layouts and run DRC and LVS again.
+- Power and IR drop count only their Liberty power and the configured 4 mW
+  per 256x128 or 64x256 macro and 2 mW per smaller one.
+- The project simulates with its own behavioural models in ``models/``, in
+  which a write replaces the word. The kit's models OR a write into the old
+  word.
+
+
+Figures of the layout of record
+===============================
+
+.. The figures of this section belong to the top's layout of record. When a
+   new one is recorded in runs/, its run names and figures replace the table.
+
+The table holds the figures of the top's layout of record, run top-final-4,
+with its sign-off run top-signoff-3 and the hand-off reports on the same
+databases (commit 286c9bc). The slice's layout of record is that of
+slice-signoff-1 to -3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Figure
+     - Value
+     - Run
+   * - Standard cells, top (routed)
+     - 63,117 (8,786 um2), of which 6,581 hold cells and 128 repair buffers
+       on global routes
+     - top-final-4
+   * - Setup, functional, SS
+     - +19.2 ps (sign-off), +38.6 ps (flow), +29.8 ps (hand-off report)
+     - top-signoff-3, top-final-4
+   * - Hold, functional, FF
+     - +4.8 ps (sign-off), +5.2 ps (hand-off report)
+     - top-signoff-3, top-final-4
+   * - Shift mode
+     - met at every corner, hold +4.1 ps at FF
+     - top-signoff-3
+   * - IR drop, own check
+     - ``VDD`` 0.816%, ``VSS`` 1.064% against 1.75%
+     - top-final-4
+   * - IR drop, sign-off
+     - ``VDD`` 3.93%, ``VSS`` 3.07% at the slices' draw points; 0.73% and
+       0.96% at the spine's cells
+     - top-signoff-3
+   * - Power at TT
+     - 304.8 mW
+     - top-signoff-3
+   * - Clock, ``core_clk`` mean arrival at SS
+     - 663.4 ps, port registers within 11.8 ps
+     - top-signoff-3
+
+
+Open items
+==========
+
+The design is not signed off at the top, so the hand-off set comes from the
+best routed databases and carries these open items. The README keeps the
+sign-off status.
+
+- IR drop at the top, in the sign-off command: 3.93% on ``VDD`` and 3.07% on
+  ``VSS`` at the slices' draw points (top-signoff-3) stand as misses of the
+  tool, with the own check standing in (0.816% and 1.064%; see Power).
+- The top's margins are thin: +19.2 ps of setup at SS and +4.8 ps of hold
+  at FF in sign-off. The worst setup paths are inputs whose hold cells the
+  0 ps least input delays require.
+- Crosstalk is checked by no check of the project or of sign-off, and the
+  router's coupling cures are off.
+- The memories have no layout and typical-only timing (see Memories).
+- The top's DRC judged a sample of windows: the 336 of 1,677 that the
+  sign-off command drew in top-signoff-3, and 336 in each of two runs with
+  other seeds (top-drc-seed2 and -3), all passing.
+- ``make signoff`` has not run to its end from a clean checkout as one
+  command; its steps ran one by one on layouts that make rebuilt from an
+  empty build folder.
+- The timing views and the hand-off reports rest on the flow's extraction.
+  Its worst setup slack is 16.6 ps below the sign-off command's in the slice
+  and 10.6 ps above it at the top (slice-signoff-3 and top-signoff-3); on the
+  top's L2 input ``l2_rsp_data[93]`` the two differ by 5.6 ps. The top's
+  worst paths enter at link inputs, so the top's timing views may show up to
+  about 11 ps more setup margin there than sign-off finds. The views
+  themselves were not compared with sign-off.
+- The Liberty views hold the functional mode only. The shift mode is timed
+  in the hand-off reports and in sign-off, but no shift-mode view is written.
+- Surviving mutants change nothing that the specification defines: at the
+  top a PREADY condition reachable only through an illegal APB setup phase
+  and a stuck spill chip enable, in the slice a clock gate's test enable and
+  an earlier pointer-bank read with the same data.
+- Two faults of the open tools are worked around, not waived. They touch the
+  testbench and the mutant flow, not the views (runs/ record: first
+  testbench runs).
