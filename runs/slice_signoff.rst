@@ -180,6 +180,13 @@ and views; the RTL and the flow's slice scripts are those of slice-signoff-2). I
 Its DRC ran on 54 of the die's 266 windows, as in the earlier runs. The record check was not
 applicable in this run, because ``--record`` writes the figures instead of comparing them.
 
+.. image:: frc_slice_final.png
+   :alt: The routed slice: its nine memories in the upper part, the cells and the M1 to M5 wiring
+   :width: 600
+
+The picture is the slice's final DEF of this layout, drawn by ``flow/frc_slice/picture.tcl``
+(``make slice-picture``) without the supply straps, taps and fill; the red wires are M5.
+
 Release bars
 ^^^^^^^^^^^^
 
