@@ -15,7 +15,7 @@ Stages
 ~~~~~~
 
 make rebuilt every stage from an empty build folder (commit 286c9bc), from synthesis (35,559
-cells, the same netlist as at top-final-3) to the GDS in 28 minutes, 23 of them in the ports and
+cells, as many as at top-final-3) to the GDS in 28 minutes, 23 of them in the ports and
 ends rounds' twelve one-corner timing sessions, which make runs one after another unless given
 ``-j``.
 
