@@ -89,9 +89,9 @@ Layout of record
 ----------------
 
 The 6,581 hold cells of top-final-4 by the stage that added them, from the stage logs
-(``RSZ-0032`` and the ECO rounds' own lines): 1,872 at the clock tree (20 in the tree's APB and
+(the router's hold-repair lines, ``tools/logs/route_repair.rst``, and the ECO rounds' own lines): 1,872 at the clock tree (20 in the tree's APB and
 bank branches, 1,852 in its hold repair), 4,429 in the route stage's setup repair, which repairs hold
-as it goes (its last pass stopped at the repair's buffer limit, ``RSZ-0508``, with -13.0 ps left on
+as it goes (its last pass stopped at the repair's buffer limit with -13.0 ps left on
 shift paths of the pool, which the functional ECO round then met), 276 in the functional ECO round,
 39 in the shift round, 37 taken out by the ports round and 2 added by the ends round.
 

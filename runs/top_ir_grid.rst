@@ -23,7 +23,7 @@ with that run's powers.
 =====================================================  ==========  ===========  ===========  ============
 Figure, VDD / VSS (%)                                  Tool        top-final-3  trial grid   top-final-4
 =====================================================  ==========  ===========  ===========  ============
-Own check, worst point                                 laypnr      1.296 /      0.797 /      0.816 /
+Own check, worst point                                 router      1.296 /      0.797 /      0.816 /
                                                                    1.770        0.911        1.064
 Sign-off, worst of the spine's cells                   sign-off    1.18 /       0.59 /       0.73 /
                                                                    1.66         0.82         0.96
@@ -32,7 +32,7 @@ Sign-off, worst point (a slice's draw point)           sign-off    3.77 /       
 Sign-off power at TT, mW                               sign-off    306.6        307.5        304.8
 =====================================================  ==========  ===========  ===========  ============
 
-The own check's figures are laypnr's solver, with each slice's current spread over the nodes of its
+The own check's figures are the router's IR solver, with each slice's current spread over the nodes of its
 M5 pins; the sign-off figures are the command's, which draws each slice's current on its centre
 line. Both use the same bump plan (80 VDD and 77 VSS bumps) and the command's instance powers. The
 top-final-4 figures come from sign-off run top-signoff-3 (its IR rows) and from its power and IR

@@ -3,13 +3,11 @@ Top repair buffers
 
 The route stage of top-final-3 (commit 9ceb840) added 21,853 buffers and resized 18,439 cells in
 its design repair on the global routes, so that the routed top had 94,857 cells against 35,559 at
-synthesis. Its log names what asked for them:
-
-    [INFO RSZ-9914] 1742 nets meet their limits too narrowly for what routing may add.
-    [INFO RSZ-0037] Found 4437 long wires.
-    [INFO RSZ-9972] Found 25015 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 21853 buffers in 20788 nets.
-    [WARNING RSZ-9976] Among hardened blocks, switching neighbours may throw wires with edges over 71.160. 3213 pin(s) have such ...
+synthesis. Its log (excerpt in ``tools/logs/route_repair.rst``) names what asked for them: 1,742
+nets that met their limits too narrowly for what the router expects routing to add, 4,437 long
+wires, and 25,015 nets into or over hardened blocks that the repair wanted sharper edges on against
+coupling from switching neighbours, with a warning on 3,213 slice pins; it inserted 21,853 buffers
+in 20,788 nets.
 
 Cause
 -----
@@ -20,7 +18,7 @@ nearest were a slew of 307.6 ps against 320 ps and a capacitance of 16.6 fF agai
 SDC sets no max transition, so the library's 320 ps applies, which is also the specification's;
 no maximum wire length is set. The router's design repair also buffers nets into the slices and
 over them against coupling from switching neighbours, which no limit of the design asks for
-(RSZ-9972 and RSZ-9976 above; the long wires of RSZ-0037 are part of the same cure). Of the 18,940
+(the blocks' nets and the warning above; the long wires are part of the same cure). Of the 18,940
 nets that it buffered, 4,386 ended on slice pins and 899 on top ports. The buffering took setup on
 the global routes from -98.5 ps to -590.9 ps before the setup repair won it back.
 
@@ -30,7 +28,7 @@ Fix
 The coupling cures are turned off before the route stage's design repair
 (``tools/hooks/route_repair.tcl``, sourced at the hook point in ``flow/peel_frc/route.tcl``); the
 setting is kept in the database, so the ECO rounds do not add them either. The design repair then
-added 94 buffers, on the nets that the router holds inside its own routing margin (RSZ-9914). A
+added 94 buffers, on the nets that the router holds inside its own routing margin. A
 trial without any design repair in the route stage was worse: its first ECO round ended with setup
 failing and two slew violations, and it closed only with 11,241 hold cells.
 

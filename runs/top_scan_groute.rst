@@ -118,13 +118,10 @@ die above 100%, tightest area          4.3%, 114%              0.0%, 103%
 nets across the centre line            4,344                   4,420
 =====================================  ======================  ======================
 
-From the adopted run's global route log:
-
-::
-
-    [INFO GRT-9010] 467 gcell edges exceed the adjusted capacity by 477 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (238.3, 282.7) (240.5, 285.0) um: 103% of what detailed routing can fill; 0.0% of the die is above 100%.
-    all                                    27.3    42058        0
+The adopted run's global route log (excerpt in ``tools/logs/groute.rst``) gives 467 gcell edges
+over the adjusted capacity by 477 tracks, all with free tracks; its tightest area, (238.3, 282.7)
+to (240.5, 285.0) um, is at 103% of what the router expects detailed routing to fill, and none of
+the die is above 100%. Setup was +27.3 ps over 42,058 endpoints, none failing.
 
 The tightest area lies at the north slices' pin edge, where the pins of one pixel stand within
 about 12 um. A fresh global route of the stage's database, as the next stage will run, gives 1,868

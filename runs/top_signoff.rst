@@ -27,7 +27,7 @@ Stage            Result                                                  Setup /
                  1,872 hold cells
 7 route          128 buffers in the design repair (coupling cures off);  +2.0 / -10.1    1 min
                  4,429 hold cells inside the setup repair (its last
-                 pass stopped at the buffer limit, RSZ-0508); 4,246
+                 pass stopped at the buffer limit); 4,246
                  tracks over the adjusted capacity; 0 router violations
 8 ECO, func      276 hold cells; 567 nets routed again                   +22.4 / +6.1    18 s
 8 ECO, shift     39 hold cells, no cell made smaller; 73 nets routed     met / met       14 s
@@ -241,7 +241,7 @@ Power grid
 ~~~~~~~~~~
 
 The first grid's IR check read 8.96% on VDD and 8.83% on VSS at the slices' pins against the top's
-1.75% (top-signoff-rest, below). An own analysis of that layout with laypnr's solver, at the same
+1.75% (top-signoff-rest, below). An own analysis of that layout with the router's IR solver, at the same
 bump plan and powers, read 8.80% on VDD and put most of the drop along the 0.544 um M8 straps
 between the M9 straps, which carry the current sideways to the via stacks; trial grids on the same
 placement, analysed the same way, then chose the grid of top-final-3:
@@ -257,7 +257,7 @@ M8 straps (a VDD and a VSS strap each pitch)                 VDD drop      worst
 2.0 um every 7.2 um, bank straps, staggered bump rows        1.04%         spine edge
 ==========================================================  ============  ===============
 
-These trial figures are laypnr's, not sign-off's, and the trials were not routed; each rebuilt the
+These trial figures are the router's solver's, not sign-off's, and the trials were not routed; each rebuilt the
 grid on the placement of top-final-2. The trials of 2.0 um every 21.6 um and 1.0 um every 10.8 um
 were analysed before the flops' powers were read (11,325 flops at no power); the trial of 2.0 um
 every 10.8 um read 1.76% both with and without them. That grid
@@ -441,7 +441,7 @@ for the south): in its current report the M5 segments next to that line carry up
 the 774 via stacks over a slice a median of 2 uA each, so the drop lies along the 0.12 um pin
 straps, inside the slice. Its worst spine cells read 1.18% on VDD (``load_slew25199``) and 1.66%
 on VSS (``load_slew24945``). Both misses stand in ``tb/pending`` as 'tool:' rows, and
-``make check-ir-peel_frc`` stands in: with the same bump plan and powers, laypnr's solver spreads a
+``make check-ir-peel_frc`` stands in: with the same bump plan and powers, the router's IR solver spreads a
 slice's current over the 774 stacks (a median of 45 uA each, at most 94 uA, and at most 71 uA in an
 M5 segment), and reads 1.296% on VDD and 1.770% on VSS, which fails by 0.02%, at port buffers in
 the spine's last rows beside the north slices.

@@ -124,7 +124,7 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   of the slice's M5 pin straps, on the slice's centre line, and about 2% of the figure lies along
   those 0.12 um straps, inside the slice, whose own check counts it from its pins. Both rows stand
   in `tb/pending` with reasons starting 'tool:'. The command's figure for the spine's own cells is
-  0.73% and 0.96%. The own check that stands in, `make check-ir-peel_frc` (laypnr's solver, which
+  0.73% and 0.96%. The own check that stands in, `make check-ir-peel_frc` (the router's IR solver, which
   spreads a slice's current over the nodes of its pins, at the same bump plan and powers), reads
   0.816% on VDD and 1.064% on VSS (`runs/top_ir_grid.rst`).
 - The memories have no layout in the platform, so the GDS holds them as empty cells and DRC and LVS
@@ -136,7 +136,7 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   about 10 ps worse than the flow's on those long port wires.
 - The router's coupling cures are turned off (`runs/top_repair_buffers.rst`), and crosstalk is
   checked by no check of the project or of sign-off.
-- The route stage's hold repair stops at its buffer limit (RSZ-0508) with -13 ps left on pool
+- The route stage's hold repair stops at its buffer limit with -13 ps left on pool
   shift paths, which the functional ECO round then meets; the limit was not raised.
 - Surviving mutants change nothing the specification defines: at the top a PREADY condition
   reachable only through an illegal APB setup phase and a stuck spill chip enable; in the slice a
