@@ -40,6 +40,9 @@ RTL_SOURCES ?= $(SYNTH_PACKAGE) $(filter-out rtl/frc_pkg.sv,$(sort $(wildcard rt
 
 # SYNTHESIS
 SLICE_BUILD ?= build/frc_slice
+# The slice's layout of record was built at 4 threads; the top pins its own count (flow/top.mk).
+SLICE_LAYOUT_THREADS ?= 4
+$(SLICE_BUILD)/%: LAYOUT_THREADS = $(SLICE_LAYOUT_THREADS)
 TOP_BUILD ?= build/peel_frc
 SLICE_NETLIST := $(SLICE_BUILD)/synth$(SYNTH_TAG)/synth.v
 TOP_NETLIST := $(TOP_BUILD)/synth$(SYNTH_TAG)/synth.v

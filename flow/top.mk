@@ -2,6 +2,10 @@
 # The top is laid out around four copies of the slice's abstract and timing views. Each stage reads
 # the database of the one before and writes its own.
 TOP_LAYOUT ?= build/peel_frc_pd
+# The layout repeats exactly only at a fixed thread count, so each level pins its own: the top's
+# layout of record was built at 8 threads, the slice's at 4 (SLICE_LAYOUT_THREADS in flow.mk).
+TOP_LAYOUT_THREADS ?= 8
+$(TOP_LAYOUT)/%: LAYOUT_THREADS = $(TOP_LAYOUT_THREADS)
 TOP_SLICE_VIEW ?= $(SLICE_BUILD)/views
 TOP_ENV = FLOW_BUILD=$(TOP_LAYOUT) FLOW_VIEW=$(VIEW_DIR) FLOW_NETLIST=$(TOP_NETLIST) SLICE_VIEW=$(TOP_SLICE_VIEW)
 TOP_COMMON := flow/common/read_view.tcl flow/common/rc.tcl flow/peel_frc/setup.tcl flow/peel_frc/reports.tcl \
