@@ -43,6 +43,8 @@ $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/8_eco_last.sha,\
 $(TOP_LAYOUT)/8_eco_last.odb: $(TOP_LAYOUT)/stamps/8_eco_last.sha
 	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco_last.log,$(TOP_ENV) ECO_ROUND=last)
 
+$(TOP_LAYOUT)/8_eco_last.spef $(TOP_LAYOUT)/8_eco_last.v: $(TOP_LAYOUT)/8_eco_last.odb ;
+
 # Input hold cells that sign-off's one-corner view does not need: each mode and corner in an
 # open-tool session of its own on the last round's netlist and extraction, then the ports round.
 PORT_HOLDS := $(TOP_LAYOUT)/port_holds
@@ -77,6 +79,8 @@ $(eval $(call content_stamp,$(TOP_LAYOUT)/stamps/8_eco_ports.sha,\
 $(TOP_LAYOUT)/8_eco_ports.odb: $(TOP_LAYOUT)/stamps/8_eco_ports.sha
 	$(call layout,flow/peel_frc/eco.tcl,$(TOP_LAYOUT)/logs/8_eco_ports.log,\
 	  $(TOP_ENV) ECO_ROUND=ports ECO_PORT_HOLDS=$(PORT_HOLDS)/remove.txt)
+
+$(TOP_LAYOUT)/8_eco_ports.spef $(TOP_LAYOUT)/8_eco_ports.v: $(TOP_LAYOUT)/8_eco_ports.odb ;
 
 # The ports round's reroutes can bring other flops' inputs forward: the same sessions on its netlist
 # and extraction list the ends under 6 ps of hold slack, and the ends round puts a hold cell before each.
