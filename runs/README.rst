@@ -44,6 +44,8 @@ slice-ir-feeds-3    frc_slice   286c9bc, top-final-4     IR only      --        
 top-power-ir        peel_frc    286c9bc                  power, IR    --        --        --         --           --       --            top_ir_grid
 top-drc-seed2, 3    peel_frc    286c9bc                  DRC only     --        --        --         --           --       --            top_signoff
 handoff-2           both        286c9bc                  hand-off     +29.8     0         +5.2       --           --       --            handoff
+release-1           both        834e111                  clean make   +19.2     0         +4.8       --           0        --            release_1
+top-release-1       peel_frc    834e111                  release      +19.2     0         +4.8       --           0        --            release_1
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
@@ -66,7 +68,10 @@ slice-signoff-ir-feeds-3 in the records) is the slice's IR check fed at the cros
 top-final-4's grid; top-power-ir is the power and IR checks of top-signoff-3 run alone on the
 same layout, for the own IR check's powers; top-drc-seed2 and -3 are the DRC check with two
 other draws of windows; handoff-2 is ``make handoff`` on both layouts of record, whose timing here is
-the top's one-corner sessions on the flow's extraction.
+the top's one-corner sessions on the flow's extraction. Release-1 (stage "clean make") is ``make signoff`` in a clean checkout of the release
+commit, which rebuilt both layouts with the same final databases and ran every sign-off and own
+check on them (its timing here is its top sign-off's); top-release-1 is the top's ``signoff run
+--release`` on the same layout, which fails on the two IR rows alone.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
 main figures of each level's recorded run, which the record check compares with every later run.
