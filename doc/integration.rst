@@ -533,7 +533,10 @@ Figures of the layout of record
 The table holds the figures of the top's layout of record, run top-final-4,
 with its sign-off run top-signoff-3 and the hand-off reports on the same
 databases (commit 286c9bc). The slice's layout of record is that of
-slice-signoff-1 to -3.
+slice-signoff-1 to -3. Run release-1, ``make signoff`` from a clean checkout
+of the release commit 834e111, rebuilt both layouts with the same final
+databases and gave every figure of the table again (runs/ record: Release
+1.0 runs).
 
 .. list-table::
    :header-rows: 1
@@ -589,9 +592,14 @@ sign-off status.
 - The top's DRC judged a sample of windows: the 336 of 1,677 that the
   sign-off command drew in top-signoff-3, and 336 in each of two runs with
   other seeds (top-drc-seed2 and -3), all passing.
-- ``make signoff`` has not run to its end from a clean checkout as one
-  command; its steps ran one by one on layouts that make rebuilt from an
-  empty build folder.
+- The top's ``signoff run --release`` (run top-release-1) fails on the two
+  IR rows above alone; at a release nothing may stand open.
+- A rebuild does not repeat every file byte for byte: in release-1 the
+  slice's GDS held the same cells, shapes and instances in another cell
+  order, and its two hand-off SDC files two ``set_timing_derate`` lines in
+  another order, so their sums in ``SHA256SUMS`` differ from the first
+  build's. The other files of both sets, the top's GDS among them, came out
+  the same. The cause was not traced.
 - The timing views and the hand-off reports rest on the flow's extraction.
   Its worst setup slack is 16.6 ps below the sign-off command's in the slice
   and 10.6 ps above it at the top (slice-signoff-3 and top-signoff-3); on the

@@ -23,15 +23,19 @@ padding, and with input hold cells taken out where sign-off's one-corner view do
 It passes every own check, and its whole sign-off run top-signoff-3 ends SIGNOFF OPEN: 28 checks pass, and IR drop is open on its two pending rows alone. The two IR rows
 stand in `tb/pending` with reasons starting 'tool:': the command draws each slice's current at its
 centre line, where the figure holds the drop along the slice's own pin straps
-(`runs/top_ir_grid.rst`). Release 1.0 is not cut (see the open items).
+(`runs/top_ir_grid.rst`). Release 1.0 is commit 834e111: `make signoff` from a clean checkout of it
+ran to its end and gave the same layouts and figures, and the top's release run fails on those two
+rows alone (see Release 1.0).
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 Figures name the run in `runs/` that made them, and the runs table there gives each run's commit;
 the slice's figures are those of slice-signoff-3 (commit 286c9bc; the same figures as slice-signoff-1
-and -2 on the same RTL and layout), the top's those of top-final-4 and its sign-off run top-signoff-3 (commit 286c9bc). "CI" is
-the clean-checkout CI run named under Building and testing.
+and -2 on the same RTL and layout), the top's those of top-final-4 and its sign-off run top-signoff-3 (commit 286c9bc). The
+release run release-1 (`make signoff` from a clean checkout of commit 834e111, `runs/release_1.rst`)
+rebuilt both layouts with the same final databases and gave every figure of this table again, in
+its sign-off runs and own checks. "CI" is the clean-checkout CI run named under Building and testing.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -103,13 +107,13 @@ test`; a plain `make test` runs the same steps one after another and takes about
   four-state reset check, and the self-test of each, which shows it failing on a broken input. On
   this machine the slice's layout takes about 20 minutes and the top's about 30; the slice's
   sign-off about 35 minutes and the top's about 2 hours 10 minutes with eleven jobs (top-signoff-3), most of it in the
-  command's one-thread constraint audits (`runs/top_signoff_time.rst`). The top's sign-off holds
-  about 11 GB in the command's own process and up to about 7 GB in each flat job; a first start of
-  top-signoff-3 was killed by the kernel for want of memory while CI and four other sign-off runs
-  shared this 48 GB machine, so run nothing large beside it but the slice's sign-off. The layouts of record
-  were rebuilt by make from an empty build folder and gave the same final reports as their first
-  builds, but `make signoff` itself has not run to its end from a clean checkout (see the open
-  items).
+  command's one-thread constraint audits (`runs/top_signoff_time.rst`). From a clean checkout,
+  `make -j2 signoff` took 3 hours 14 minutes (run release-1). Each level pins its layout's thread
+  count (the top 8, the slice 4), since a layout repeats exactly only at a fixed count. The top's
+  sign-off holds about 11 GB in the command's own process and up to about 7 GB in each flat job; a
+  first start of top-signoff-3 was killed by the kernel for want of memory while CI and four other
+  sign-off runs shared this 48 GB machine. Two whole top runs side by side peaked at 33.6 GB used
+  (release-1 beside top-release-1), so at most one other top run fits beside it.
 - `make slice-feeds` runs the sign-off command's IR check on the slice fed only where the top's
   final M8 straps cross its pins (design review IM-6).
 - `make unit` runs the unit and smoke testbenches alone; `make model` runs the two Murphi models
@@ -123,7 +127,8 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   top's 1.75% at the slices' draw points: its solver draws each slice's 94 mA at one node of each
   of the slice's M5 pin straps, on the slice's centre line, and about 2% of the figure lies along
   those 0.12 um straps, inside the slice, whose own check counts it from its pins. Both rows stand
-  in `tb/pending` with reasons starting 'tool:'. The command's figure for the spine's own cells is
+  in `tb/pending` with reasons starting 'tool:', and they alone fail the top's release run
+  (top-release-1). The command's figure for the spine's own cells is
   0.73% and 0.96%. The own check that stands in, `make check-ir-peel_frc` (the router's IR solver, which
   spreads a slice's current over the nodes of its pins, at the same bump plan and powers), reads
   0.816% on VDD and 1.064% on VSS (`runs/top_ir_grid.rst`).
@@ -150,12 +155,45 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
 - The top's DRC judges a sample of the die's windows: 336 of 1,677 in the whole run and 336 in
   each of two runs with other seeds, all passing (about 567 different windows in all;
   `runs/top_signoff.rst`).
-- Release 1.0 is not cut. `make signoff` has not run to its end from a clean checkout as one
-  command: the layouts were rebuilt by make from an empty build folder and every step that it makes
-  ran on them as its own target, but a clean-checkout run (about three hours with both layouts, the
-  own checks and the hand-off set) did not fit beside the whole top run. The top's
-  `signoff run --release` was not run; by the command's rules it fails on the two IR rows of
-  `tb/pending`. In an earlier fresh clone (commit 46df1f8) `make signoff` rebuilt both levels
-  byte-identical and passed the slice's sign-off before it was stopped (`runs/top_signoff.rst`,
-  Clean checkout). `signoff run --release` at the slice passes (slice-release-1,
-  `runs/slice_signoff.rst`).
+- A rebuild repeats the layouts but not every file's bytes: in release-1 the slice's GDS held the
+  same cells, shapes and instances in another cell order, and its two hand-off SDC files two
+  derate lines in another order. No check of the flow covers the order; the cause was not traced.
+
+## Release 1.0
+
+Release 1.0 is commit 834e111. The commits after it change only this README and the records and
+documents under `runs/` and `doc/` that describe the release runs; the repository keeps no tags.
+
+What is delivered, built by `make signoff` (or `make handoff` after it) under `build/frc_slice/handoff`
+and `build/peel_frc_pd/handoff`, each set with its `SHA256SUMS`:
+
+- GDS (the top merged with the four slices and the kit's cells; the memories are empty cells), the
+  LEF abstract, Liberty for SS, TT and FF (each corner written in a session of its own, from an SDC
+  without the port driving cell), the netlist, SPEF per corner, the SDC of each mode, the final
+  database, the scan chain report and the approved-view set-up script;
+- reports: timing for each mode and corner (worst paths, setup and hold summaries, slew,
+  capacitance and fanout) and IR drop per rail with the worst points; excerpts in
+  `runs/handoff.rst`;
+- the integration notes (`doc/integration.rst`), the specification and the design review.
+
+Sign-off at the release: the slice passes (SIGNOFF PASS in release-1 and slice-signoff-3, and its
+release bars in slice-release-1). The top is not signed off: its sign-off in release-1 ends SIGNOFF
+OPEN (27 passed, open: ir) and its release run top-release-1 ends SIGNOFF FAIL (29 passed, failed:
+ir), on the two IR rows of `tb/pending`, 3.93% on VDD and 3.07% on VSS at the slices' draw points
+against 1.75%, with reasons starting 'tool:'. The own IR check stands in and passes (0.816% and
+1.064%).
+
+To rebuild it: clone the commit, set `FLOW_HOME` and `PYTHON_EXE` as under Building and testing,
+and run `make -j2 signoff` (3 hours 14 minutes on this 15-core, 48 GB machine in release-1). The
+release bars run with `signoff run signoff/<level>.toml --release -j 6 --out build/signoff/<name>`.
+Release-1 rebuilt the layouts of record with the same final databases, netlists, DEF, SPEF and the
+top's GDS; the slice's GDS and two SDC files differ only in order (see the open items).
+
+Not run at the release: the slice's `--release` run on commit 834e111 (slice-release-1 ran on the
+same RTL, layout and configuration); DRC beyond the sampled windows (336 of 1,677 in each run, and
+two other draws on the same layout); device-level LVS (the kit has no LVS deck, so sign-off traces
+the GDS's metal and vias to the cells' pins); a crosstalk check; the four-state reset check on the
+routed netlists; any timing of the memories beyond their typical-only views. In a clone outside
+this machine's project folder the lock comparison has nothing to compare, and with `--record` the
+record check writes `runs/signoff.csv` instead of comparing (the file it wrote equals the committed
+one).
