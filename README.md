@@ -97,8 +97,8 @@ test`; a plain `make test` runs the same steps one after another and takes about
   and smoke testbenches, the four-state reset check and its self-test, the top-level testbench,
   coverage and mutants at both levels, the slice's flow through placement with its stage gate,
   floorplan check and equivalence check, and the early sign-off of both levels. A clean-checkout run of
-  `.ci/run` on commit 79cac62, with an empty HOME and only `PATH` in its environment, passed in
-  13 min 56 s while the machine was otherwise idle (14 min 41 s on 9bc44b4 beside sign-off runs).
+  `.ci/run` on commit 38ab6c9, with an empty HOME and only `PATH` in its environment, passed in
+  11 min 26 s while the machine was otherwise idle (13 min 56 s on 79cac62).
 - `make signoff` builds the slice and then the top from RTL to GDS and their hand-off views (GDS,
   LEF, Liberty per corner, netlist, SPEF, SDC under `build/*/handoff`), runs the sign-off command at
   both levels, and then the own checks: scan shift through every chain, approved cells and SLVT
