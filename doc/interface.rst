@@ -645,6 +645,14 @@ addresses. Fields not listed read as 0 and ignore writes.
      - core
      - 0
      - Tiles removed by the spill reserve, dirty or clean.
+   * - 0x02C
+     - COUNTER_CLEAR
+     - W, reads 0
+     - core
+     - none
+     - Write [0] = 1 sets the seven counters to 0 (see Counter clear). Write
+       [0] = 0 has no effect. Reads as 0. Release 1.0 answered every access
+       here with ``apb_pslverr``.
 
 APB-side registers are reset by ``presetn`` and core-side registers by
 ``rst_n``. The counters are 32 bits wide and wrap. The core reset clears
@@ -659,11 +667,12 @@ synchronizer, so it follows the core by up to 3 ``pclk`` cycles.
      - Response
    * - Read or write of CTRL, read of STATUS
      - ``apb_pready`` in the first access-phase cycle, no error.
-   * - Write to STATUS or a counter. Any access to an address above 0x028 or
+   * - Write to STATUS or a counter. Any access to an address above 0x02C or
        with ``paddr[1:0]`` not zero.
      - ``apb_pready`` in the first access-phase cycle with
        ``apb_pslverr``. Read data 0, no effect.
-   * - Core-side register while STATUS[0] is 1
+   * - Core-side register while STATUS[0] is 1 (FLUSH, CLEAR_COLOR, a
+       counter read, COUNTER_CLEAR read or written)
      - One handshake with the core, then ``apb_pready`` without error.
        Usually 3 or 4 wait states, always fewer than 16 ``pclk`` cycles from
        the setup phase while ``clk`` runs.
@@ -678,9 +687,60 @@ synchronizer, so it follows the core by up to 3 ``pclk`` cycles.
 A handshake starts only after the acknowledge of the previous one has
 returned low, so no access is ever carried out twice. A counter read returns
 the count at the core cycle in which the core takes the request. Events reach
-the counters 2 cycles after the slice signals them, so a read is exact only
-while the block is idle. When the block is idle, QUADS equals HITS plus
-MISSES, and MISSES equals FILLS.
+the counters 2 cycles after the slice signals them: an event signalled in
+cycle E is added at the rising edge that ends cycle E + 2 and is seen by a
+read taken in cycle E + 3 or later. A read is therefore exact only while the
+block is idle. The block is idle when the pool is empty, ``l2_req_valid``
+is low, every FILL and FILL_SPILL has been answered, FLUSH reads 0 and no
+quad or beat has moved on any link for 64 core cycles. When the block is idle, and the last clear or core
+reset was also taken while it was idle, QUADS equals HITS plus MISSES, and
+MISSES equals FILLS.
+
+Counter clear
+-------------
+
+COUNTER_CLEAR is a core-side register: an access to it is served by one
+handshake with the core like any other, and it is refused the same way. Let C
+be the core cycle in which the core takes a COUNTER_CLEAR write with [0] = 1,
+the cycle in which it would sample the count for a read. Then:
+
+- The clear takes effect at the rising edge that ends cycle C. From cycle
+  C + 1 every counter holds 0, and from then on counts the events that the
+  slices signal in cycle C and later. Events signalled in cycles C - 1 and
+  C - 2, which are still on their way to the counters, are dropped, and so
+  are all earlier ones. The clear wins over a wrap in cycle C.
+- A counter read whose request the core takes in cycle B after C returns the
+  events signalled in cycles C to B - 3. A read that follows the clear's
+  write on the APB port is always taken in a later core cycle, so while the
+  block is idle it reads 0.
+- Cycle C is not seen at the ports. A clear during traffic can cut one
+  quad's events apart, its QUADS event before C and its HITS or MISSES event
+  after it, so the equalities between the counters hold again only after a
+  clear taken while the block is idle. After a clear during traffic, HITS
+  plus MISSES can exceed QUADS, and FILLS can differ from MISSES, by at most
+  the quads that were in the pool or a slice at cycle C.
+- A read of COUNTER_CLEAR returns 0 and changes nothing. A write with
+  [0] = 0 completes without error and changes nothing. Bits 31:1 are ignored.
+- The clear changes only the counters. A flush, the clear color, the enables,
+  the tile state and the links run on unchanged, and events that a running
+  flush signals from cycle C on (its evictions) are counted.
+- While STATUS[0] is 0 the write fails with ``apb_pslverr`` in the first
+  access-phase cycle and has no effect. If the core leaves ready while the
+  handshake waits, the write ends with ``apb_pready``, with or without
+  ``apb_pslverr``, since the core may have taken it just before its reset.
+  Either way the core reset sets every counter to 0, and the core serves no
+  request that was raised before its reset ended until it has seen the
+  request low.
+- A core reset alone sets the counters to 0 whatever COUNTER_CLEAR did. They
+  count again from D261, when the export links open, so they read 0 after
+  the reset only until the first quad is taken. STATUS[0] rises up to 3
+  ``pclk`` cycles after the links open, and a clear in that window fails
+  with ``apb_pslverr`` and has no effect.
+- An APB reset alone leaves the counters. A clear whose setup phase was
+  sampled before ``apb_pready`` is held low by the reset is carried out
+  exactly once and its response is lost. One whose setup phase comes later
+  is not started. A clear whose setup phase is in the first cycle after
+  ``presetn`` rises is served, within the usual 16 ``pclk`` cycles.
 
 A flush starts when the core takes the FLUSH write. Within 2 cycles the
 export links close. The top waits until the pool is empty, signals the
@@ -811,6 +871,16 @@ Where requests meet
    * - A counter read during traffic
      - Returns the count at the cycle the core takes the request. Events of
        the 2 cycles before may be missing.
+   * - A COUNTER_CLEAR write during traffic
+     - Takes effect at the end of the core cycle C in which the core takes
+       it. Events that the slices signal in cycle C and later are counted,
+       those of cycles C - 1 and C - 2 are dropped with the older ones.
+   * - A COUNTER_CLEAR write during a flush
+     - The counters restart from 0; the flush runs on and its later events
+       are counted.
+   * - A COUNTER_CLEAR write while the core is not ready
+     - Fails with ``apb_pslverr`` and has no effect. The core reset that
+       took ready away has set the counters to 0.
    * - An APB access during a core reset or initialisation
      - CTRL and STATUS work. A core-side access fails with
        ``apb_pslverr``.
