@@ -16,7 +16,10 @@ import subprocess
 import sys
 from collections import defaultdict
 
-WIDTH = 4096
+# Each boundary point gets 4,096 patterns at even odds, 4,096 mostly 1 and 4,096 mostly 0 (15 in 16),
+# so that wide AND and OR terms also take both values.
+PATTERNS = 4096
+WIDTH = 3 * PATTERNS
 HELD_PORTS = ("scan_en", "test_mode")
 
 
@@ -622,7 +625,11 @@ def main():
     # in which the simulation reaches it.
     def boundary(key):
         if key not in boundary_values:
-            boundary_values[key] = random.Random("eco:" + key).getrandbits(WIDTH)
+            rng = random.Random("eco:" + key)
+            words = [rng.getrandbits(PATTERNS) for _ in range(9)]
+            high = words[1] | words[2] | words[3] | words[4]
+            low = words[5] & words[6] & words[7] & words[8]
+            boundary_values[key] = words[0] | (high << PATTERNS) | (low << (2 * PATTERNS))
         return boundary_values[key]
 
     held = {"port:" + port: 0 for port in HELD_PORTS}
@@ -703,8 +710,15 @@ def main():
     def resolve(net):
         if net in memo:
             return memo[net]
-        if net is None or net.startswith("1'b") or new_sim.net(net) in (0, mask):
-            level = 1 if (net is not None and not net.startswith("1'b") and new_sim.net(net) == mask) or net == "1'b1" else 0
+        # Only a tie cell or a literal is a constant: a net that reads 0 on every pattern can still be
+        # a rare condition, and is copied like any other.
+        constant = None
+        if net is None or net.startswith("1'b"):
+            constant = 1 if net == "1'b1" else 0
+        elif new_sim.source(net)[0] == "gate" and new.instances[new_sim.source(net)[1]][0].startswith("TIE"):
+            constant = 1 if new.instances[new_sim.source(net)[1]][0].startswith("TIEHI") else 0
+        if constant is not None:
+            level = constant
             if level not in tie_nets:
                 tie_net = new_name("net")
                 tie = new_name("tie")
@@ -815,7 +829,8 @@ def main():
             if cell["pins"][in_pin][0] != "output" and nets[0] is not None and not nets[0].startswith("1'b"):
                 loads[nets[0]].discard((name, in_pin))
                 queue.append(nets[0])
-    for name in sorted(set(removed)):
+    # Loads go before their drivers, so that a gate is removed only once nothing reads it.
+    for name in dict.fromkeys(removed):
         lines.append(f"remove {name}")
 
     with open(args.out, "w") as chan:
