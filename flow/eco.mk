@@ -51,3 +51,10 @@ $(ECO_PATCH): $(ECO_BUILD)/stamps/patch.sha
 	head -1 $(@D)/patch.rpt
 
 .PHONY: eco-patch-peel_frc
+
+# SCAN CHAINS
+# The patch adds no flop and leaves every scan input as it was, so the chains are release 1.0's;
+# the shift simulation of the own checks runs them on the ECO's netlist.
+$(ECO_BUILD)/reports/scan_chains.rpt: $(TOP_LAYOUT)/4_scan.odb
+	mkdir -p $(@D)
+	cp $(TOP_LAYOUT)/reports/scan_chains.rpt $@
