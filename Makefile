@@ -1,10 +1,23 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# DELIVERED TOP
+# Release 1.1's ECO layout is the top that make signoff checks and hands off, while TOP_LAYOUT stays
+# release 1.0's layout, the ECO's start. Rules name these folders as prerequisites, so they are set
+# before every include. TOP_FINAL=build/peel_frc_pd points the own checks at release 1.0's top, and
+# TOP_NAME, the name of its sign-off configuration, follows.
+ECO_BUILD ?= build/peel_frc_eco
+TOP_FINAL ?= $(ECO_BUILD)
+TOP_NAME = $(if $(filter $(TOP_LAYOUT),$(TOP_FINAL)),peel_frc,peel_frc_eco)
+TOP_SIGNOFF_DIR = build/signoff/$(TOP_NAME)
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
 -include flow/top_route.mk
+include flow/eco.mk
+-include flow/eco_layout.mk
+-include flow/eco_tests.mk
 -include flow/checks.mk
 -include flow/timing.mk
 include flow/handoff.mk
@@ -17,16 +30,19 @@ SIGNOFF_JOBS ?= 4
 CORES := $(shell nproc)
 SLICE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= $(shell echo $$(( $(CORES) > 8 ? $(CORES) - $(SLICE_SIGNOFF_JOBS) : 4 )))
-SIGNOFF_FLAGS ?= --record
+# The record check compares with runs/signoff.csv unless RECORD=1, which rewrites the file.
+SIGNOFF_FLAGS ?= $(if $(filter 1,$(RECORD)),--record)
 CI_OUT ?= build/ci
 
-.PHONY: help test ci lock function-frc_slice function-peel_frc early-frc_slice early-peel_frc \
-        signoff signoff-frc_slice signoff-peel_frc check-stage-frc_slice unit
+.PHONY: help test ci lock function-frc_slice function-peel_frc function-peel_frc_eco early-frc_slice \
+        early-peel_frc early-peel_frc_eco signoff signoff-frc_slice signoff-peel_frc signoff-peel_frc_eco \
+        check-stage-frc_slice unit
 
 help:
 	@echo "make test       the continuous-integration run (same as make ci)"
 	@echo "make model      the protocol and pipeline models (outside CI)"
-	@echo "make signoff    every level from RTL to GDS, then the sign-off command and the own checks (make -j2)"
+	@echo "make signoff    every level from RTL to GDS, release 1.1's ECO included, then the sign-off command"
+	@echo "                and the own checks (make -j2; RECORD=1 rewrites runs/signoff.csv)"
 	@echo "make unit       the unit and smoke testbenches alone"
 	@echo "make handoff    the hand-off set of both levels, after make signoff"
 	@echo "make slice-feeds  the slice's IR check fed at the top's via stacks"
@@ -35,8 +51,10 @@ help:
 test: ci
 
 # CONTINUOUS INTEGRATION
-ci: lock unit reset-x reset-x-selftest function-frc_slice function-peel_frc place-frc_slice check-stage-frc_slice \
-    check-floorplan-frc_slice equivalence-frc_slice early-frc_slice early-peel_frc
+# The two tops' function checks take longest, so they are listed first and start first under make -j.
+ci: lock function-peel_frc function-peel_frc_eco function-frc_slice unit reset-x-front-end reset-x-selftest \
+    eco-unit eco-mutant-selftest place-frc_slice check-stage-frc_slice check-floorplan-frc_slice \
+    equivalence-frc_slice early-frc_slice early-peel_frc early-peel_frc_eco
 
 lock:
 	$(SIGNOFF) lock
@@ -49,6 +67,10 @@ function-peel_frc: $(VIEW_DIR)/removed.txt
 	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
 	  --out $(CI_OUT)/function_peel_frc
 
+function-peel_frc_eco: $(VIEW_DIR)/removed.txt $(ECO_SRC)/applied.txt
+	$(SIGNOFF) run signoff/peel_frc_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants \
+	  --out $(CI_OUT)/function_peel_frc_eco
+
 # The placement stage writes its DEF beside the database.
 $(SLICE_BUILD)/5_place.def: $(SLICE_BUILD)/5_place.odb ;
 
@@ -57,6 +79,9 @@ early-frc_slice: $(SLICE_BUILD)/5_place.def
 
 early-peel_frc: $(TOP_NETLIST) $(VIEW_DIR)/removed.txt
 	$(SIGNOFF) run signoff/peel_frc.toml -j $(SIGNOFF_JOBS) --early $< --out $(CI_OUT)/early_peel_frc
+
+early-peel_frc_eco: $(ECO_NETLIST) $(VIEW_DIR)/removed.txt
+	$(SIGNOFF) run signoff/peel_frc_eco.toml -j $(SIGNOFF_JOBS) --early $< --out $(CI_OUT)/early_peel_frc_eco
 
 # PLACED-STAGE GATE
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
@@ -84,38 +109,59 @@ unit:
 	$(call simulate,frc_slice_smoke_tb,$(SLICE_SMOKE_FILES),build/unit/slice_smoke.log)
 
 # SIGN-OFF
-# Builds each level to GDS and its hand-off views, runs the sign-off command on it, then the own
-# checks that the command does not make. A miss listed in signoff/pending leaves the command's
-# verdict OPEN with exit 0, so the own checks still run; any other failure stops make.
+# Builds the slice and release 1.1's top to GDS and their hand-off views, runs the sign-off command
+# on each, then the own checks that the command does not make. A miss listed in tb/pending leaves
+# the command's verdict OPEN with exit 0, so the own checks still run; any other failure stops make.
 # The top's sign-off reads only the slice's views and GDS, so under make -j the slice's sign-off
 # runs beside the top's layout and sign-off. Each run takes a share of the machine's cores.
-signoff: signoff-frc_slice signoff-peel_frc own-checks
+signoff: signoff-frc_slice signoff-peel_frc_eco own-checks
 	$(MAKE) --no-print-directory slice-feeds
 	$(MAKE) --no-print-directory handoff
 
 signoff-frc_slice: final-frc_slice handoff-frc_slice
 	$(SIGNOFF) run signoff/frc_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-peel_frc: final-frc_slice handoff-frc_slice final-peel_frc handoff-peel_frc check-bump-plan
-	$(SIGNOFF) run signoff/peel_frc.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+signoff-peel_frc_eco: final-frc_slice handoff-frc_slice $(ECO_BUILD)/final.gds handoff-peel_frc check-bump-plan \
+  check-frozen-table
+	$(SIGNOFF) run signoff/peel_frc_eco.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_DIR)
 
-own-checks: signoff-frc_slice signoff-peel_frc
+# Release 1.0's top, kept for that release's record and outside make signoff. Its own checks and
+# hand-off set run with TOP_FINAL=$(TOP_LAYOUT) on the command line.
+signoff-peel_frc: final-frc_slice handoff-frc_slice final-peel_frc views-peel_frc
+	$(SIGNOFF) run signoff/peel_frc.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/peel_frc
+
+own-checks: signoff-frc_slice signoff-peel_frc_eco
 	$(MAKE) --no-print-directory checks checks-selftest flat-timing clock-report-frc_slice clock-report-peel_frc \
 	  timing-selftest reset-x reset-x-selftest
 
 # The committed bump plan must be the one that the top's final power grid gives.
-check-bump-plan: $(TOP_LAYOUT)/final.def scripts/bump_plan.py
+check-bump-plan: $(TOP_FINAL)/final.def scripts/bump_plan.py
 	mkdir -p build/checks
 	python3 scripts/bump_plan.py $< build/checks/peel_frc.bumps.toml
 	diff signoff/peel_frc.bumps.toml build/checks/peel_frc.bumps.toml
 
-.PHONY: own-checks check-bump-plan
+# FROZEN TABLE
+# The committed table must be the one that the ECO stage's list of the start cells that it took out
+# or changed gives. make frozen-table writes it anew after an ECO run.
+FROZEN_TABLE ?= signoff/peel_frc_eco.frozen.toml
+frozen_table = python3 scripts/frozen_table.py $(ECO_BUILD)/frozen_except.txt $(TOP_LAYOUT)/final.def \
+  $(ECO_BUILD)/final.def
+
+frozen-table: $(ECO_BUILD)/frozen_except.txt $(ECO_BUILD)/final.def scripts/frozen_table.py
+	$(frozen_table) $(FROZEN_TABLE)
+
+check-frozen-table: $(ECO_BUILD)/frozen_except.txt $(ECO_BUILD)/final.def scripts/frozen_table.py
+	mkdir -p build/checks
+	$(frozen_table) build/checks/peel_frc_eco.frozen.toml
+	diff $(FROZEN_TABLE) build/checks/peel_frc_eco.frozen.toml
+
+.PHONY: own-checks check-bump-plan frozen-table check-frozen-table
 
 # The slice fed only where the top's M8 straps cross its M5 pins, with the top's final grid: the
 # sign-off command's IR check alone, on a configuration generated from the two layouts.
-slice-feeds: $(TOP_LAYOUT)/final.def $(SLICE_BUILD)/views/frc_slice.lef scripts/slice_feed_points.py
+slice-feeds: $(TOP_FINAL)/final.def $(SLICE_BUILD)/views/frc_slice.lef scripts/slice_feed_points.py
 	mkdir -p build/checks
-	python3 scripts/slice_feed_points.py $(TOP_LAYOUT)/final.def $(SLICE_BUILD)/views/frc_slice.lef \
+	python3 scripts/slice_feed_points.py $(TOP_FINAL)/final.def $(SLICE_BUILD)/views/frc_slice.lef \
 	  build/checks/frc_slice_feeds.toml
 	$(SIGNOFF) run build/checks/frc_slice_feeds.toml -j $(SIGNOFF_JOBS) --only ir --out build/signoff/frc_slice_feeds
 

@@ -8,10 +8,10 @@ CHECK_SLICE_START ?= $(SLICE_NETLIST)
 CHECK_SLICE_LEF ?= $(SLICE_BUILD)/views/frc_slice.lef
 CHECK_SLICE_CHAINS ?= 24
 CHECK_SLICE_CHAIN_REPORT ?= none
-CHECK_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
-CHECK_TOP_DEF ?= $(TOP_LAYOUT)/final.def
+CHECK_TOP_NETLIST ?= $(TOP_FINAL)/final.v
+CHECK_TOP_DEF ?= $(TOP_FINAL)/final.def
 CHECK_TOP_CHAINS ?= 126
-CHECK_TOP_CHAIN_REPORT ?= $(TOP_LAYOUT)/reports/scan_chains.rpt
+CHECK_TOP_CHAIN_REPORT ?= $(TOP_FINAL)/reports/scan_chains.rpt
 CHECK_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_MACRO_MODELS ?= $(sort $(wildcard models/fakeram*.v))
 CHECK_TIMEOUT ?= 600
@@ -69,8 +69,8 @@ check-targets-peel_frc: $(VIEW_DIR)/removed.txt
 # TOP IR DROP
 # Stands in for the sign-off IR check at the top (see the README): the same bump plan, powers and
 # limit, with each slice's current spread over its supply pins. Reads the top's sign-off power report.
-CHECK_TOP_ODB ?= $(TOP_LAYOUT)/final.odb
-CHECK_TOP_POWER ?= build/signoff/peel_frc/power/instances.tsv
+CHECK_TOP_ODB ?= $(TOP_FINAL)/final.odb
+CHECK_TOP_POWER ?= $(TOP_SIGNOFF_DIR)/power/instances.tsv
 CHECK_SLICE_REPORT ?= build/signoff/frc_slice/report.json
 CHECK_TOP_BUMPS ?= signoff/peel_frc.bumps.toml
 CHECK_TOP_IR_LIMIT ?= 1.75
@@ -80,8 +80,8 @@ check-ir-peel_frc: $(VIEW_DIR)/removed.txt
 	python3 scripts/checks/top_ir_inputs.py $(CHECK_TOP_POWER) $(CHECK_SLICE_REPORT) signoff/peel_frc.limits.toml \
 	  $(CHECK_TOP_BUMPS) $(CHECK_BUILD)/ir_peel_frc
 	$(call layout,scripts/checks/top_ir.tcl,$(CHECK_BUILD)/ir_peel_frc.log,\
-	  $(TOP_ENV) CHECK_DB=$(CHECK_TOP_ODB) CHECK_INPUTS=$(CHECK_BUILD)/ir_peel_frc CHECK_LIMIT=$(CHECK_TOP_IR_LIMIT) \
-	  timeout $(CHECK_TIMEOUT))
+	  FLOW_BUILD=$(TOP_FINAL) FLOW_VIEW=$(VIEW_DIR) SLICE_VIEW=$(TOP_SLICE_VIEW) CHECK_DB=$(CHECK_TOP_ODB) \
+	  CHECK_INPUTS=$(CHECK_BUILD)/ir_peel_frc CHECK_LIMIT=$(CHECK_TOP_IR_LIMIT) timeout $(CHECK_TIMEOUT))
 	grep -h '^ok\|^FAIL\|^info\|^top_ir' $(CHECK_BUILD)/ir_peel_frc.log
 
 # SELF-TEST

@@ -7,7 +7,7 @@ HANDOFF_REPORTS ?= build/handoff_reports
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 SLICE_HANDOFF := $(SLICE_BUILD)/handoff
-TOP_HANDOFF := $(TOP_LAYOUT)/handoff
+TOP_HANDOFF := $(TOP_FINAL)/handoff
 
 .PHONY: handoff handoff-frc_slice handoff-peel_frc handoff-timing handoff-ir-frc_slice handoff-ir-peel_frc \
         handoff-excerpts
@@ -44,11 +44,14 @@ endef
 
 SLICE_TIMING_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_REPORTS)/frc_slice/timing_$(mode)_$(corner).rpt))
+# Each release of the top keeps its reports in a folder of its own, named as its configuration.
+TOP_REPORTS := $(HANDOFF_REPORTS)/$(TOP_NAME)
 TOP_TIMING_REPORTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_REPORTS)/peel_frc/timing_$(mode)_$(corner).rpt))
+  $(TOP_REPORTS)/timing_$(mode)_$(corner).rpt))
 SLICE_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/frc_slice/frc_slice_$(mode).sdc)
-TOP_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORTS)/peel_frc/peel_frc_$(mode).sdc)
-TOP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_LAYOUT)/spef/peel_frc_$(corner).spef)
+TOP_MODE_SDC := $(foreach mode,$(HANDOFF_MODES),$(TOP_REPORTS)/peel_frc_$(mode).sdc)
+TOP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/spef/peel_frc_$(corner).spef)
+TOP_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/views/peel_frc_$(corner).lib) $(TOP_FINAL)/views/peel_frc.lef
 
 handoff-timing: $(SLICE_TIMING_REPORTS) $(TOP_TIMING_REPORTS)
 
@@ -56,14 +59,14 @@ $(HANDOFF_REPORTS)/frc_slice/timing_%.rpt: $(SLICE_BUILD)/final.v $(SLICE_SPEF) 
   scripts/handoff_timing.tcl $(VIEW_DIR)/removed.txt
 	$(call handoff_timing,frc_slice,$(SLICE_BUILD)/final.v,$(SLICE_BUILD)/spef/frc_slice_$(handoff_corner).spef)
 
-$(HANDOFF_REPORTS)/peel_frc/timing_%.rpt: $(TOP_LAYOUT)/final.v $(TOP_SPEF) constraints/peel_frc.sdc \
+$(TOP_REPORTS)/timing_%.rpt: $(TOP_FINAL)/final.v $(TOP_SPEF) constraints/peel_frc.sdc \
   scripts/handoff_timing.tcl $(VIEW_DIR)/removed.txt $(TOP_SLICE_VIEW)/frc_slice.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(TOP_SLICE_VIEW)/frc_slice_$(corner).lib)
-	$(call handoff_timing,peel_frc,$(TOP_LAYOUT)/final.v,$(TOP_LAYOUT)/spef/peel_frc_$(handoff_corner).spef,\
+	$(call handoff_timing,peel_frc,$(TOP_FINAL)/final.v,$(TOP_FINAL)/spef/peel_frc_$(handoff_corner).spef,\
 	  $(TOP_SLICE_VIEW)/frc_slice.lef,$(TOP_SLICE_VIEW)/frc_slice_$(handoff_corner).lib)
 
 $(HANDOFF_REPORTS)/frc_slice/frc_slice_%.sdc: $(HANDOFF_REPORTS)/frc_slice/timing_%_SS.rpt ;
-$(HANDOFF_REPORTS)/peel_frc/peel_frc_%.sdc: $(HANDOFF_REPORTS)/peel_frc/timing_%_SS.rpt ;
+$(TOP_REPORTS)/peel_frc_%.sdc: $(TOP_REPORTS)/timing_%_SS.rpt ;
 
 # VIEWS, DATABASE AND TIMING
 handoff-frc_slice: views-frc_slice $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.odb $(SLICE_BUILD)/final.v \
@@ -76,13 +79,12 @@ handoff-frc_slice: views-frc_slice $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final
 	cp $(SLICE_TIMING_REPORTS) $(SLICE_HANDOFF)/reports/
 	$(call handoff_sums,$(SLICE_HANDOFF))
 
-handoff-peel_frc: views-peel_frc $(TOP_LAYOUT)/views/peel_frc.lef $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.odb \
-  $(TOP_LAYOUT)/final.v $(TOP_SPEF) $(TOP_TIMING_REPORTS) $(TOP_MODE_SDC)
+handoff-peel_frc: $(TOP_VIEWS) $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.v $(TOP_SPEF) \
+  $(TOP_TIMING_REPORTS) $(TOP_MODE_SDC)
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)/reports
-	cp $(TOP_LAYOUT)/views/peel_frc.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_LAYOUT)/views/peel_frc_$(corner).lib) \
-	  $(TOP_LAYOUT)/final.v $(TOP_SPEF) $(TOP_LAYOUT)/final.gds $(TOP_LAYOUT)/final.odb constraints/peel_frc.sdc \
-	  $(TOP_MODE_SDC) $(TOP_LAYOUT)/reports/scan_chains.rpt scripts/setup_view.tcl $(TOP_HANDOFF)/
+	cp $(TOP_VIEWS) $(TOP_FINAL)/final.v $(TOP_SPEF) $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.odb constraints/peel_frc.sdc \
+	  $(TOP_MODE_SDC) $(TOP_FINAL)/reports/scan_chains.rpt scripts/setup_view.tcl $(TOP_HANDOFF)/
 	cp $(TOP_TIMING_REPORTS) $(TOP_HANDOFF)/reports/
 	$(call handoff_sums,$(TOP_HANDOFF))
 
@@ -94,7 +96,7 @@ handoff-peel_frc: views-peel_frc $(TOP_LAYOUT)/views/peel_frc.lef $(TOP_LAYOUT)/
 # has run on this layout. A missing or older analysis fails the report; a failing figure does not.
 HANDOFF_SLICE_SIGNOFF ?= build/signoff/frc_slice
 HANDOFF_SLICE_FEEDS ?= build/signoff/frc_slice_feeds
-HANDOFF_TOP_SIGNOFF ?= build/signoff/peel_frc
+HANDOFF_TOP_SIGNOFF ?= $(TOP_SIGNOFF_DIR)
 
 handoff-ir-frc_slice: handoff-frc_slice
 	mkdir -p $(HANDOFF_REPORTS)/frc_slice
@@ -104,10 +106,10 @@ handoff-ir-frc_slice: handoff-frc_slice
 	$(call handoff_sums,$(SLICE_HANDOFF))
 
 handoff-ir-peel_frc: handoff-peel_frc
-	mkdir -p $(HANDOFF_REPORTS)/peel_frc
-	python3 scripts/handoff_ir.py peel_frc $(TOP_LAYOUT)/final.def $(HANDOFF_REPORTS)/peel_frc/ir.rpt \
+	mkdir -p $(TOP_REPORTS)
+	python3 scripts/handoff_ir.py peel_frc $(TOP_FINAL)/final.def $(TOP_REPORTS)/ir.rpt \
 	  "own check=check:$(CHECK_BUILD)/ir_peel_frc:$(CHECK_TOP_IR_LIMIT)" "sign-off=signoff:$(HANDOFF_TOP_SIGNOFF)"
-	cp $(HANDOFF_REPORTS)/peel_frc/ir.rpt $(TOP_HANDOFF)/reports/
+	cp $(TOP_REPORTS)/ir.rpt $(TOP_HANDOFF)/reports/
 	$(call handoff_sums,$(TOP_HANDOFF))
 
 # EXCERPTS
@@ -115,17 +117,21 @@ handoff-ir-peel_frc: handoff-peel_frc
 # setup path at SS and worst hold path at FF, and the IR tables.
 HANDOFF_EXCERPTS := $(HANDOFF_REPORTS)/excerpts
 
+# $(call handoff_excerpt,LEVEL,REPORTS)
+define handoff_excerpt
+	sed -n '/^WORST SETUP PATH/,/^WORST HOLD PATH/p' $(2)/timing_func_SS.rpt | sed '$$d' | grep -v '^\[WARNING' \
+	  > $(HANDOFF_EXCERPTS)/setup_$(1)_func_SS.txt
+	sed -n '/^WORST HOLD PATH/,/^CLOCKS/p' $(2)/timing_func_FF.rpt | sed '$$d' | grep -v '^\[WARNING' \
+	  > $(HANDOFF_EXCERPTS)/hold_$(1)_func_FF.txt
+	awk '/^$$/ {blank++} blank <= 2' $(2)/ir.rpt > $(HANDOFF_EXCERPTS)/ir_$(1).txt
+endef
+
 handoff-excerpts: handoff-ir-frc_slice handoff-ir-peel_frc
 	rm -rf $(HANDOFF_EXCERPTS)
 	mkdir -p $(HANDOFF_EXCERPTS)
 	{ sed -n '/^SUMMARY/{n;p;q}' $(firstword $(SLICE_TIMING_REPORTS)); \
 	  for report in $(SLICE_TIMING_REPORTS) $(TOP_TIMING_REPORTS); do sed -n '/^SUMMARY/{n;n;p;q}' $$report; done; } \
 	  > $(HANDOFF_EXCERPTS)/timing_summary.txt
-	for level in frc_slice peel_frc; do \
-	  sed -n '/^WORST SETUP PATH/,/^WORST HOLD PATH/p' $(HANDOFF_REPORTS)/$$level/timing_func_SS.rpt \
-	    | sed '$$d' | grep -v '^\[WARNING' > $(HANDOFF_EXCERPTS)/setup_$${level}_func_SS.txt; \
-	  sed -n '/^WORST HOLD PATH/,/^CLOCKS/p' $(HANDOFF_REPORTS)/$$level/timing_func_FF.rpt \
-	    | sed '$$d' | grep -v '^\[WARNING' > $(HANDOFF_EXCERPTS)/hold_$${level}_func_FF.txt; \
-	  awk '/^$$/ {blank++} blank <= 2' $(HANDOFF_REPORTS)/$$level/ir.rpt > $(HANDOFF_EXCERPTS)/ir_$$level.txt; \
-	done
+	$(call handoff_excerpt,frc_slice,$(HANDOFF_REPORTS)/frc_slice)
+	$(call handoff_excerpt,peel_frc,$(TOP_REPORTS))
 	cat $(HANDOFF_EXCERPTS)/timing_summary.txt

@@ -1,6 +1,6 @@
 # FLOORPLAN PICTURE
-# Drawn from the top's layout of record with the slice's abstract and layout, for the README.
-PICTURE_DEF ?= $(TOP_LAYOUT)/final.def
+# Drawn from the delivered top with the slice's abstract and layout, for the README.
+PICTURE_DEF ?= $(TOP_FINAL)/final.def
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 picture: runs/peel_frc_floorplan.png

@@ -2,8 +2,8 @@
 # Each run reads the final products as they stand and never rebuilds them, so a missing input fails
 # the run. A percent sign in a parasitics path stands for the corner.
 TIMING_BUILD ?= build/timing
-TIMING_TOP_NETLIST ?= $(TOP_LAYOUT)/final.v
-TIMING_TOP_SPEF ?= $(TOP_LAYOUT)/spef/peel_frc_%.spef
+TIMING_TOP_NETLIST ?= $(TOP_FINAL)/final.v
+TIMING_TOP_SPEF ?= $(TOP_FINAL)/spef/peel_frc_%.spef
 TIMING_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
 TIMING_SLICE_SPEF ?= $(SLICE_BUILD)/spef/frc_slice_%.spef
 

@@ -1,11 +1,12 @@
 # FOUR-STATE RESET CHECKS
 # Every control output must be known from the end of the minimum reset pulse on, in RTL and in the
-# synthesized netlists, from registers and memories that start unknown.
+# synthesized and routed netlists, from registers and memories that start unknown.
 TB_BUILD ?= build/tb
 RESET_BUILD := $(TB_BUILD)/reset
 
-.PHONY: reset-x reset-x-slice reset-x-top reset-x-slice-netlist reset-x-top-netlist reset-x-netlists \
-        reset-x-selftest
+.PHONY: reset-x reset-x-front-end reset-x-routed reset-x-slice reset-x-top reset-x-slice-netlist \
+        reset-x-top-netlist reset-x-netlists reset-x-eco reset-x-eco-netlist reset-x-slice-routed \
+        reset-x-top-routed reset-x-selftest
 
 SLICE_RTL_FILES := rtl/frc_pkg.sv rtl/frc_sram_256x128.sv rtl/frc_sram_256x32.sv rtl/frc_sram_64x256.sv \
                    rtl/frc_clock_gate.sv rtl/frc_sample_match.sv rtl/frc_frag_match.sv rtl/frc_allocate.sv \
@@ -59,7 +60,40 @@ reset-x-netlists: $(SLICE_NETLIST) $(TOP_NETLIST) $(CELL_MODELS)
 	$(call simulate_netlist,peel_frc_reset_tb,rtl/frc_pkg.sv $(TOP_MACRO_MODELS) $(CELL_MODELS) \
 	  $(SLICE_NETLIST) $(TOP_NETLIST) tb/reset/peel_frc_reset_tb.sv,$(RESET_BUILD)/netlists.log)
 
-reset-x: reset-x-slice reset-x-top reset-x-slice-netlist reset-x-top-netlist reset-x-netlists
+# RELEASE 1.1 RUNS
+# The counter clear changes only the top's registers, and release 1.0's reset bench applies to it
+# unchanged. The synthesized top runs with the slice's synthesized netlist.
+ECO_SLICE_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SLICE_RTL_FILES))
+ECO_TOP_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL_FILES))
+ECO_MACRO_MODELS = $(patsubst models/%,$(ECO_SRC)/models/%,$(TOP_MACRO_MODELS))
+
+reset-x-eco: $(ECO_SRC)/applied.txt
+	$(call simulate,peel_frc_reset_tb,$(ECO_SLICE_RTL_FILES) $(ECO_TOP_RTL_FILES) $(ECO_MACRO_MODELS) \
+	  $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/reset/peel_frc_reset_tb.sv,$(RESET_BUILD)/eco_rtl.log)
+
+reset-x-eco-netlist: $(ECO_SRC)/applied.txt $(SLICE_NETLIST) $(ECO_NETLIST) $(CELL_MODELS)
+	$(call simulate_netlist,peel_frc_reset_tb,$(ECO_SRC)/rtl/frc_pkg.sv $(ECO_MACRO_MODELS) $(CELL_MODELS) \
+	  $(SLICE_NETLIST) $(ECO_NETLIST) tb/reset/peel_frc_reset_tb.sv,$(RESET_BUILD)/eco_netlists.log)
+
+# ROUTED RUNS
+# The routed netlists are read as they stand and never rebuilt. They hold scan flops, clock-tree
+# buffers and hold cells; both benches tie scan_en and test_mode to 0, so the flops take D.
+RESET_SLICE_ROUTED ?= $(SLICE_BUILD)/final.v
+RESET_TOP_ROUTED ?= $(TOP_FINAL)/final.v
+
+reset-x-slice-routed: $(CELL_MODELS)
+	$(call simulate_netlist,frc_slice_reset_tb,rtl/frc_pkg.sv $(SLICE_MACRO_MODELS) $(CELL_MODELS) \
+	  $(RESET_SLICE_ROUTED) tb/reset/frc_slice_reset_tb.sv,$(RESET_BUILD)/slice_routed.log)
+
+reset-x-top-routed: $(CELL_MODELS)
+	$(call simulate_netlist,peel_frc_reset_tb,rtl/frc_pkg.sv $(TOP_MACRO_MODELS) $(CELL_MODELS) \
+	  $(RESET_SLICE_ROUTED) $(RESET_TOP_ROUTED) tb/reset/peel_frc_reset_tb.sv,$(RESET_BUILD)/top_routed.log)
+
+# CI runs the front end alone, since it builds no routed netlist.
+reset-x-front-end: reset-x-slice reset-x-top reset-x-slice-netlist reset-x-top-netlist reset-x-netlists \
+                   reset-x-eco reset-x-eco-netlist
+reset-x-routed: reset-x-slice-routed reset-x-top-routed
+reset-x: reset-x-front-end reset-x-routed
 
 # SELF-TEST
 # Each bench must fail on an RTL copy in which one control register has lost its reset: the slice's
