@@ -356,6 +356,15 @@ exclude fill and taps.
      - 30,982
      - 35,718
 
+Release 1.1 changes the RTL after freeze for one reason: software could zero
+the seven event counters only with a core reset, which also drops the tile
+state and closes the links. It adds the COUNTER_CLEAR register (the Peel-FRC
+interface, section Counter clear) to the top's two register units,
+``frc_apb_regs`` and ``frc_core_regs``. The frozen RTL in ``rtl/`` stays as
+release 1.0 built it, and the change is a patch in ``eco/`` that make applies
+to a copy. The layout takes it as a functional ECO on release 1.0's routed
+top, and the slices do not change.
+
 Routing adds about 40% to a slice's cells and 77% to the top's (run
 top-final-4). The top's growth is mostly hold cells, 6,581, of which 4,539 sit
 on the inputs of the export, L2 and depth links, whose least input delay of
