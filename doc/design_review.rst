@@ -313,3 +313,104 @@ section Results). "Open" marks a finding whose fix no run shows to hold yet.
        (a hook of the tool folder). Coupling noise is then checked by no
        check of the project or of sign-off.
      - runs/ record: top repair buffers
+
+
+Release 1.1: counter clear
+==========================
+
+The rules of the counter clear (the Peel-FRC interface, section Counter
+clear) were worked through with concrete cases before the RTL change, from
+the interface, the requirements and the change alone. The cases below (CC-1
+to CC-7) are what that showed, and CC-8 is a weakness of the tests found
+while writing them. The covering runs are the release 1.1
+testbench runs ``test=counter_clear`` and ``test=clear_sweep``, the unit
+bench of the core-side registers (``make eco-unit``) and the mutant
+self-test of the new logic (``make eco-mutant-selftest``). All pass on the
+patched RTL (sign-off function checks of release 1.1's configuration, 10 of
+10 runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - CC-1
+     - A clear during traffic cuts one quad's events apart. Slice 0 takes a
+       quad in cycle C - 1, so its QUADS event is dropped, and its first
+       lookup misses in C + 2, which is counted. Once the block is idle,
+       HITS plus MISSES is one more than QUADS, against the stated equality.
+     - medium
+     - The equalities hold only after a clear taken while the block is
+       idle. After a clear in traffic the differences are bounded by the
+       quads in the pool or a slice at cycle C.
+     - ``test=counter_clear`` (clear during traffic, bounds after the
+       drain), ``test=clear_sweep`` (each event counted in full from its
+       own offset on)
+   * - CC-2
+     - "Idle" was not defined. A FILL held by L2 for 2,000 cycles returns
+       after a clear and a read of 0, and the quad then expands pixels.
+     - medium
+     - Idle is defined at the ports: pool empty, ``l2_req_valid`` low, every
+       FILL answered, FLUSH reading 0 and no beat moved for 64 cycles.
+     - ``test=counter_clear`` (reads after each clear taken at idle match
+       the reference model exactly)
+   * - CC-3
+     - "Events reach the counters 2 cycles after" could mean seen in cycle
+       E + 2 or written at its end. Only the second agrees with a read in
+       cycle B returning events up to B - 3.
+     - low
+     - An event of cycle E is added at the edge that ends E + 2 and is seen
+       by a read taken in E + 3 or later. Cycle C is not seen at the ports,
+       so the exact cut is tested at unit level.
+     - ``make eco-unit``: bursts on all four slices in C - 3 to C + 2, a
+       wrap forced in cycle C
+   * - CC-4
+     - The counters were said to read 0 after a core reset. They count
+       again from D261, while STATUS[0] rises up to 3 ``pclk`` cycles
+       later, so a clear in that window fails while QUADS already counts.
+     - low
+     - The rule says that counting restarts at D261 and that a clear in
+       that window fails with no effect.
+     - ``test=counter_clear`` (clears refused during the reset, in the first
+       cycle after it and during initialisation, with exact counts after)
+   * - CC-5
+     - A core reset during a clear's handshake can end it either way: the
+       core may take it in R2 and raise the acknowledge for less than a
+       ``pclk`` period.
+     - low
+     - Either response is allowed. The counters are 0 after the reset in
+       both cases, and a request raised before the reset ended is not served
+       until it has been seen low.
+     - ``test=counter_clear`` (core reset at a clear's setup phase)
+   * - CC-6
+     - The APB reset rule named an internal event (the request being
+       raised) as its boundary.
+     - low
+     - The boundary is given at the port: a clear whose setup phase was
+       sampled before ``apb_pready`` is held low is carried out once.
+     - ``test=counter_clear`` (clear set up during the reset, clear cut in
+       mid-handshake, clear in the first cycle after the reset)
+   * - CC-7
+     - COUNTER_CLEAR was marked write-only yet reads as 0, and its reset
+       value had no meaning. Software of release 1.0 got ``apb_pslverr`` at
+       0x02C.
+     - low
+     - Marked "W, reads 0" with no reset value. A read is a core-side access
+       like any other, and the table notes release 1.0's response.
+     - ``test=counter_clear`` and ``test=apb`` (reads of 0x02C, refused
+       accesses at 0x02D to 0x02F, 0x030 and above)
+   * - CC-8
+     - A mutant that leaves the expansion sum on its way to the counters
+       uncleared is caught only by the unit bench. The slices signal
+       expansions on a two-cycle grid, so at the ports the mutant moves the
+       cut by one step, which no top-level run can tell from cycle C.
+     - low
+     - None in the design. The unit bench catches it, and the mutant
+       self-test runs it in CI. A sign-off mutant drawn there would survive
+       the top-level bench.
+     - ``make eco-mutant-selftest`` (six mutants of the new logic, each
+       caught)
