@@ -411,6 +411,10 @@ patched RTL (sign-off function checks of release 1.1's configuration, 10 of
      - low
      - None in the design. The unit bench catches it, and the mutant
        self-test runs it in CI. A sign-off mutant drawn there would survive
-       the top-level bench.
+       the top-level bench. A port-level test that replays the same traffic
+       after the same core reset and starts a read and a clear at the same
+       ``pclk`` edge catches it, and two more cut faults, in RTL simulation.
+       It rests on the block repeating itself exactly from a reset and has
+       not been run on the netlists, so it is not part of release 1.1.
      - ``make eco-mutant-selftest`` (six mutants of the new logic, each
        caught)
