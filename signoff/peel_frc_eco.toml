@@ -113,8 +113,8 @@ reason = "both edges of the APB reset pass two plain flops on apb_clk"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.request_index", "u_apb_regs.request_write", "u_apb_regs.request_wdata"]
-to = ["u_core_regs.acknowledge_rdata", "u_core_regs.clear_color", "u_core_regs.flush_state"]
-reason = "held by the APB side from the request toggle until the acknowledge returns; the core samples them on the synchronized request"
+to = ["u_core_regs.acknowledge_rdata", "u_core_regs.clear_color", "u_core_regs.flush_state", "u_core_regs.counter", "u_core_regs.event_sum", "u_core_regs.expand_sum"]
+reason = "held by the APB side from the request toggle until the acknowledge returns; the core samples them on the synchronized request, the counter clear among them"
 
 [[crossing]]
 scheme = "qualified"
