@@ -37,7 +37,6 @@ $(ECO_NETLIST): $(ECO_BUILD)/stamps/synth.sha
 # The changed registers' cones, from release 1.0's routed netlist to release 1.1's synthesized one;
 # the solver proves each net that the patch takes over from the start.
 ECO_PATCH := $(ECO_BUILD)/patch/patch.txt
-ECO_PATCH_LIBS := $(shell cat $(VIEW_DIR)/libs_SS.txt 2>/dev/null) $(TOP_SLICE_VIEW)/frc_slice_SS.lib
 
 eco-patch-peel_frc: $(ECO_PATCH)
 
@@ -46,7 +45,7 @@ $(eval $(call content_stamp,$(ECO_BUILD)/stamps/patch.sha,\
 $(ECO_PATCH): $(ECO_BUILD)/stamps/patch.sha
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --start $(TOP_LAYOUT)/final.v --new $(ECO_NETLIST) \
-	  $(addprefix --lib ,$(ECO_PATCH_LIBS)) --prove u_apb_regs. --prove u_core_regs. \
+	  --lib-list $(VIEW_DIR)/libs_SS.txt --lib $(TOP_SLICE_VIEW)/frc_slice_SS.lib --prove u_apb_regs. --prove u_core_regs. \
 	  --out $@ --report $(@D)/patch.rpt > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	head -1 $(@D)/patch.rpt
 

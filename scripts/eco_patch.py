@@ -604,7 +604,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="routed netlist of the start")
     parser.add_argument("--new", required=True, help="resynthesized netlist")
-    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--lib-list", action="append", default=[], help="file that names Liberty files, one a line")
     parser.add_argument("--def", dest="def_file", help="start DEF, for the places of candidate nets")
     parser.add_argument("--prefix", default="eco11")
     parser.add_argument("--prove", action="append", default=[],
@@ -614,7 +615,13 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    cells = parse_liberty(args.lib)
+    libs = list(args.lib)
+    for path in args.lib_list:
+        with open(path) as chan:
+            libs.extend(line.strip() for line in chan if line.strip())
+    if not libs:
+        raise SystemExit("eco_patch: no Liberty file given")
+    cells = parse_liberty(libs)
     start = Design(args.start, cells)
     new = Design(args.new, cells)
     mask = (1 << WIDTH) - 1
@@ -661,9 +668,11 @@ def main():
                 changed.append(key)
 
     # MATCHES
+    # Input ports are left out: the start reads each one through its input buffer, and a new gate on
+    # the port's own net would meet the port with no buffer between.
     pool = {}
     for net in list(start.driver) + [net for net in start.loads if net not in start.driver]:
-        if net.startswith("1'b"):
+        if net.startswith("1'b") or start.ports.get(net) == "input":
             continue
         value = start_sim.net(net)
         if value in (0, mask):
@@ -751,8 +760,7 @@ def main():
             memo[net] = resolve(driver[1])
             return memo[net]
         if driver[0] == "port":
-            memo[net] = driver[1]
-            return memo[net]
+            raise SystemExit(f"eco_patch: input {driver[1]} has no buffered net in the start to read")
         name, pin = driver[0], driver[1]
         master, pins = new.instances[name]
         if cells[master]["seq"]:
