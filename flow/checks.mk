@@ -60,7 +60,7 @@ check-targets-frc_slice: $(VIEW_DIR)/removed.txt
 	  CHECK_START_NETLIST=$(CHECK_SLICE_START) CHECK_CHAIN_REPORT=$(CHECK_SLICE_CHAIN_REPORT) timeout $(CHECK_TIMEOUT))
 	grep -h '^ok\|^FAIL\|^info\|^check_targets' $(CHECK_BUILD)/targets_frc_slice.log
 
-check-targets-peel_frc: $(VIEW_DIR)/removed.txt
+check-targets-peel_frc: $(VIEW_DIR)/removed.txt $(CHECK_TOP_CHAIN_REPORT)
 	$(call layout,scripts/checks/check_targets.tcl,$(CHECK_BUILD)/targets_peel_frc.log,\
 	  CHECK_LEVEL=peel_frc CHECK_DEF=$(CHECK_TOP_DEF) CHECK_VIEW=$(VIEW_DIR) CHECK_CHAINS=$(CHECK_TOP_CHAINS) \
 	  CHECK_BLOCK_LEF=$(CHECK_SLICE_LEF) CHECK_CHAIN_REPORT=$(CHECK_TOP_CHAIN_REPORT) timeout $(CHECK_TIMEOUT))

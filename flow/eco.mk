@@ -54,6 +54,9 @@ $(ECO_PATCH): $(ECO_BUILD)/stamps/patch.sha
 # SCAN CHAINS
 # The patch adds no flop and leaves every scan input as it was, so the chains are release 1.0's;
 # the shift simulation of the own checks runs them on the ECO's netlist.
-$(ECO_BUILD)/reports/scan_chains.rpt: $(TOP_LAYOUT)/4_scan.odb
+$(ECO_BUILD)/reports/scan_chains.rpt: $(TOP_LAYOUT)/reports/scan_chains.rpt
 	mkdir -p $(@D)
-	cp $(TOP_LAYOUT)/reports/scan_chains.rpt $@
+	cp $< $@
+
+# The scan stage writes release 1.0's chain report beside its database.
+$(TOP_LAYOUT)/reports/scan_chains.rpt: $(TOP_LAYOUT)/4_scan.odb ;

@@ -80,7 +80,7 @@ handoff-frc_slice: views-frc_slice $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final
 	$(call handoff_sums,$(SLICE_HANDOFF))
 
 handoff-peel_frc: $(TOP_VIEWS) $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.odb $(TOP_FINAL)/final.v $(TOP_SPEF) \
-  $(TOP_TIMING_REPORTS) $(TOP_MODE_SDC)
+  $(TOP_TIMING_REPORTS) $(TOP_MODE_SDC) $(TOP_FINAL)/reports/scan_chains.rpt
 	rm -rf $(TOP_HANDOFF)
 	mkdir -p $(TOP_HANDOFF)/reports
 	cp $(TOP_VIEWS) $(TOP_FINAL)/final.v $(TOP_SPEF) $(TOP_FINAL)/final.gds $(TOP_FINAL)/final.odb constraints/peel_frc.sdc \
