@@ -14,6 +14,40 @@ Figures name the run that made them, and the runs table and records are in
 section Targets).
 
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's block with one more APB register, so for the
+chip only the register map changes:
+
+- COUNTER_CLEAR at 0x02C zeroes the seven event counters when bit 0 is
+  written as 1, and reads as 0. Release 1.0 answered every access at 0x02C
+  with ``apb_pslverr``, and addresses above 0x02C still fail (Peel-FRC
+  interface, section Counter clear).
+- The ports, the outline, the pins and the abstract do not change: the LEF
+  of release 1.1 is byte-identical to release 1.0's, and the bump plan that
+  the final grid gives is the same.
+- The timing views are written again from release 1.1's layout. They have
+  the same pins (4,566 pin groups in each corner's file), but their tables
+  are computed afresh from the new extraction, so their axes and values
+  differ from release 1.0's throughout, and the chip must take the new
+  views. No comparison of the arcs' values between the two releases was
+  made.
+- The GDS, netlist and SPEF change only in the spine's register area, where
+  the ECO added 467 cells and removed 346 (run top-eco-1). The slices and
+  their views are release 1.0's.
+
+The hand-off set of release 1.1's top is written to
+``build/peel_frc_eco/handoff`` (release 1.0's stays in
+``build/peel_frc_pd/handoff`` when its own checks run with
+``TOP_FINAL=build/peel_frc_pd``). The figures in the rest of these notes are
+release 1.0's, top-final-4 and top-signoff-3. Release 1.1's sign-off
+figures are in the README's Release 1.1 section and in the record of the
+ECO (``runs/eco_1_1.rst``). In its sign-off run top-signoff-11c the top's
+setup at SS is +20.5 ps, hold at FF +4.8 ps (+4.1 ps in shift mode), power
+at TT 304.9 mW, and the IR figures and the own IR check are release 1.0's.
+
+
 Hand-off set
 ============
 

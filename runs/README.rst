@@ -46,6 +46,12 @@ top-drc-seed2, 3    peel_frc    286c9bc                  DRC only     --        
 handoff-2           both        286c9bc                  hand-off     +29.8     0         +5.2       --           --       --            handoff
 release-1           both        834e111                  clean make   +19.2     0         +4.8       --           0        --            release_1
 top-release-1       peel_frc    834e111                  release      +19.2     0         +4.8       --           0        --            release_1
+top-eco-1           peel_frc    1d5fdce                  ECO          +38.6     0         +1.4       --           0        8,791         eco_1_1
+top-signoff-11a     peel_frc    1e9d832                  sign-off     --        --        --         --           --       --            eco_1_1
+top-signoff-11b     peel_frc    cd15981                  sign-off     --        --        --         --           --       --            eco_1_1
+top-signoff-11c     peel_frc    1d5fdce                  sign-off     +20.5     0         +4.8       --           0        8,791         eco_1_1
+release-1.1-b       both        1d5fdce                  clean make   --        --        --         --           --       --            eco_1_1
+release-1.1-c       both        efaf992                  clean make   --        --        --         --           --       --            eco_1_1
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
@@ -72,6 +78,13 @@ the top's one-corner sessions on the flow's extraction. Release-1 (stage "clean 
 commit, which rebuilt both layouts with the same final databases and ran every sign-off and own
 check on them (its timing here is its top sign-off's); top-release-1 is the top's ``signoff run
 --release`` on the same layout, which fails on the two IR rows alone.
+
+Release 1.1 (``runs/eco_1_1.rst``): top-eco-1 is the ECO on top-final-4, whose timing here is the
+flow's view; top-signoff-11a and -11b are whole sign-off runs stopped at their first failure (the
+counter clear's crossing, then the ports read without a buffer), and top-signoff-11c the whole run
+on the mended layout, which recorded the top's rows of ``signoff.csv``. Release-1.1-b and -c are
+clean-checkout ``make signoff`` runs that did not run to their end: -b stopped at the top's hand-off
+set after the slice's sign-off passed, -c was stopped during the top's sign-off.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
 main figures of each level's recorded run, which the record check compares with every later run.

@@ -19,16 +19,16 @@ peel_frc,bench_cycles,10047
 peel_frc,bench_quads_per_kcycle,2000
 peel_frc,bench_quads_per_kcycle_interleaved,2000
 peel_frc,bench_quads_per_kcycle_paired,2000
-peel_frc,cell_area_um2,8785.92
+peel_frc,cell_area_um2,8791.43
 peel_frc,core_area_um2,164896
 peel_frc,die_area_um2,164896
-peel_frc,excepted_endpoints,218
+peel_frc,excepted_endpoints,712
 peel_frc,exceptions,12
-peel_frc,hold_slack_ns,0.004137
+peel_frc,hold_slack_ns,0.004148
 peel_frc,max_delays_ns,11.11
 peel_frc,period_ns,1.11
-peel_frc,power_mw,304.849
-peel_frc,setup_slack_ns,0.019199
-peel_frc,synth_cells,35559
+peel_frc,power_mw,304.853
+peel_frc,setup_slack_ns,0.020495
+peel_frc,synth_cells,35568
 peel_frc,timed_endpoints,36869
-peel_frc,wire_length_um,2.45653e+06
+peel_frc,wire_length_um,2.45806e+06

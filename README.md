@@ -9,10 +9,11 @@ cell view, on a 900 MHz core clock and a 100 MHz asynchronous APB clock.
 
 ![The top as built: four slices with their memories around the spine, whose cells are coloured by unit](runs/peel_frc_floorplan.png)
 
-The picture is the top's layout of record, run top-final-4 (385.56 x 427.68 um), drawn by
+The picture is the top of release 1.1, run top-eco-1 (385.56 x 427.68 um), drawn by
 `scripts/floorplan_picture.py` (`make picture`) from its final DEF: the four slices with their nine
 memories each, the two tile-state banks, the spine's standard cells coloured by unit, and the port
-rows along the edges.
+rows along the edges. Release 1.1's new cells carry no unit's name and are drawn grey, among the
+register units at the spine's south-east end.
 
 **The slice is signed off; the top is open on the sign-off command's IR rows alone.** The slice
 passes a whole sign-off run (SIGNOFF PASS, run slice-signoff-3, again on this machine with the same
@@ -27,39 +28,42 @@ centre line, where the figure holds the drop along the slice's own pin straps
 ran to its end and gave the same layouts and figures, and the top's release run fails on those two
 rows alone (see Release 1.0).
 
+**Release 1.1 adds the counter clear (COUNTER_CLEAR at 0x02C) as a functional ECO on release 1.0's
+routed top.** The slices do not change. Its whole sign-off run top-signoff-11c ends SIGNOFF OPEN, 29 passed, open on the same two 'tool:' IR rows alone, with the frozen and equivalence checks passing; no clean-checkout `make signoff` of release 1.1 has yet run to its end (see Release 1.1).
+
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
 Figures name the run in `runs/` that made them, and the runs table there gives each run's commit;
 the slice's figures are those of slice-signoff-3 (commit 286c9bc; the same figures as slice-signoff-1
-and -2 on the same RTL and layout), the top's those of top-final-4 and its sign-off run top-signoff-3 (commit 286c9bc). The
-release run release-1 (`make signoff` from a clean checkout of commit 834e111, `runs/release_1.rst`)
-rebuilt both layouts with the same final databases and gave every figure of this table again, in
-its sign-off runs and own checks. "CI" is the clean-checkout CI run named under Building and testing.
+and -2 on the same RTL and layout), the top's those of release 1.1: its ECO layout top-eco-1 and its
+whole sign-off run top-signoff-11c (commit 1d5fdce). Release 1.0's top figures (top-final-4,
+top-signoff-3) stand beside them under Release 1.1. "CI" is the clean-checkout CI run named under
+Building and testing.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +19.2 ps (sign-off), +38.6 ps (flow), +29.8 ps (one-corner session on the flow's extraction), flat +29.9 ps | slice-signoff-3, top-signoff-3, top-final-4 |
-| Hold | at FF | slice +7.8 ps (sign-off); top +4.8 ps (sign-off), +1.4 ps (flow, two corners in one session), +5.2 ps (one-corner session); flat inside the slices +8.2 ps | slice-signoff-3, top-signoff-3, top-final-4 |
-| Shift mode | setup and hold at 10 ns | both levels met in sign-off (top hold +4.1 ps at FF); top flat hold +13.6 ps at SS and +4.6 ps at FF | slice-signoff-3, top-signoff-3, top-final-4 |
-| Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top routing check passes (0 router violations in every stage), LVS passes, DRC passes on the 336 of 1,677 windows that the command draws and on 336 more in each of two runs with other seeds | slice-signoff-3, top-signoff-3, top-drc-seed2/3 |
+| Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +20.5 ps (sign-off; release 1.0 +19.2 ps), +38.6 ps (flow), +30.9 ps (one-corner session on the flow's extraction), flat +30.1 ps | slice-signoff-3, top-signoff-11c, top-eco-1 |
+| Hold | at FF | slice +7.8 ps (sign-off); top +4.8 ps (sign-off, as release 1.0), +1.4 ps (flow, two corners in one session), flat +4.65 ps; flat inside the slices +8.2 ps | slice-signoff-3, top-signoff-11c, top-eco-1 |
+| Shift mode | setup and hold at 10 ns | both levels met in sign-off (top hold +4.1 ps at FF); top flat hold +13.67 ps at SS and +4.92 ps at FF | slice-signoff-3, top-signoff-11c, top-eco-1 |
+| Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top routing check passes (0 router violations in every stage), LVS passes, DRC passes on the windows that the command draws (release 1.0's layout also on 336 more in each of two runs with other seeds) | slice-signoff-3, top-signoff-11c, top-drc-seed2/3 |
 | Throughput | at least 1,980 quads per 1,000 cycles | 2,000 on both workload patterns | CI (test=workload) |
 | Depth-return bus | exactly 3 register stages | checked on every beat of every testbench run | CI |
 | Update to next quad | within 4 cycles of the bank read | 3 cycles; RTL assertions and the testbench | CI |
-| Port budgets, modes, crossings | export 500, L2 610, depth 445, APB 5000 ps | sign-off sdc, constrained, crossings and exceptions checks pass at both levels | slice-signoff-3, top-signoff-3 |
+| Port budgets, modes, crossings | export 500, L2 610, depth 445, APB 5000 ps | sign-off sdc, constrained, crossings and exceptions checks pass at both levels | slice-signoff-3, top-signoff-11c |
 | Starting utilisation | 52% per slice | 51.6% (58.2% routed) | slice-signoff-1 |
-| Die area | slice at most 26,000 um2, top at most 165,000 um2 (goals) | slice 25,918 um2, top 164,896 um2 (385.56 x 427.68 um) | slice-signoff-3, top-signoff-3 |
-| Channels between slices | at most 12 um | 10.584 um | top-final-4 |
-| Routing layers | slices M1-M5, top to M7, power M8 and M9 | sign-off routing check at both levels | slice-signoff-3, top-signoff-3 |
-| Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains, longest 388; all 126 shift in simulation | top-final-4 |
-| SLVT share | at most 28% per level | slice 4.2%, top 14.3% of instances | slice-signoff-1, top-final-4 |
-| Static IR drop | 2.5% (0.75% slice, 1.75% top) | slice 0.62% fed over its M5 straps, 0.65% fed only at the top's final via stacks; top own check 0.82% on VDD and 1.06% on VSS, so 1.33% and 1.72% for the block; top sign-off 0.73% and 0.96% at the spine's cells, 3.93% and 3.07% at the slices' draw points (pending, 'tool:') | slice-signoff-3, slice-ir-feeds-3, top-final-4, top-signoff-3 |
-| Power at TT | -- | slice 65.8 mW (51.4 mW in the memories); 304.8 mW for the block at the top's sign-off, each slice counted at its own 65.8 mW | slice-signoff-3, top-signoff-3 |
-| Cells | slice 26,000, top 14,000 (plan) | slice 32,146, top 35,559 at synthesis; 44,556 and 63,117 routed | slice-signoff-3, top-final-4 |
-| Coverage | 90% of lines and branches | slice 99.5% and 98.2%, top 98.4% and 96.9% | CI, slice-signoff-3, top-signoff-3 |
-| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100% (95% in control by its own bench alone, which binds at a release); top 96.7% and 95% | CI, slice-signoff-3, top-signoff-3 |
-| Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | every routed cell of both levels is in the view | top-final-4 |
-| Four-state reset | no control output unknown after reset | both levels, RTL and synthesized netlists | CI, top-final-4 |
+| Die area | slice at most 26,000 um2, top at most 165,000 um2 (goals) | slice 25,918 um2, top 164,896 um2 (385.56 x 427.68 um, release 1.0's outline) | slice-signoff-3, top-signoff-11c |
+| Channels between slices | at most 12 um | 10.584 um | top-final-4 (kept by the ECO) |
+| Routing layers | slices M1-M5, top to M7, power M8 and M9 | sign-off routing check at both levels | slice-signoff-3, top-signoff-11c |
+| Scan | full scan, chains of at most 400 | slice 24 chains, longest 282; top 30 chains, longest 388; all 126 shift in simulation on release 1.1's netlist | top-eco-1 |
+| SLVT share | at most 28% per level | slice 4.2%, top 14.3% of instances | slice-signoff-1, top-eco-1 |
+| Static IR drop | 2.5% (0.75% slice, 1.75% top) | slice 0.62% fed over its M5 straps, 0.65% fed only at the top's final via stacks; top own check 0.82% on VDD and 1.06% on VSS, so 1.33% and 1.72% for the block; top sign-off 3.93% and 3.07% at the slices' draw points (pending, 'tool:'), as in release 1.0 | slice-signoff-3, slice-ir-feeds-3, top-eco-1, top-signoff-11c |
+| Power at TT | -- | slice 65.8 mW (51.4 mW in the memories); 304.9 mW for the block at the top's sign-off, each slice counted at its own 65.8 mW | slice-signoff-3, top-signoff-11c |
+| Cells | slice 26,000, top 14,000 (plan) | slice 32,146, top 35,568 at synthesis; 44,556 and 63,238 routed (release 1.0's top 35,559 and 63,117) | slice-signoff-3, top-eco-1 |
+| Coverage | 90% of lines and branches | slice 99.5% and 98.2%, top 99.0% and 97.8% | CI, slice-signoff-3, top-signoff-11c |
+| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 100% (95% in control by its own bench alone, which binds at a release); top 96.7% and 95% | CI, slice-signoff-3, top-signoff-11c |
+| Approved view | no xp25, xp33 or xp5 XOR/XNOR cell | every routed cell of both levels is in the view | top-eco-1 |
+| Four-state reset | no control output unknown after reset | both levels, RTL, synthesized and routed netlists | CI, top-eco-1 |
 
 RTL freeze is declared at commit 04fb5cc; the specification (Sizes and margins, RTL freeze) gives
 each level's measured cells and cell area, and a later RTL change names the report, review finding
@@ -69,13 +73,14 @@ or failing test that asks for it.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `rtl/` | SystemVerilog RTL of release 1.0, frozen, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| `eco/` | release 1.1's changes to the frozen RTL and testbench, as patches that make applies to a copy in `build/eco/src` |
 | `models/` | behavioural models of the four SRAM macros |
 | `tb/` | the self-checking top-level testbench, its reference model, the slice-level ready bench, unit and smoke benches in `tb/unit/`, and the four-state reset benches in `tb/reset/` |
 | `murphi/` | the tile-protocol and slice-pipeline models (`make model`) |
 | `constraints/` | one SDC per level, both modes |
 | `scripts/` | the approved-view set-up script, the floorplan checks, the GDS merge, the bump plan, flat timing and clock reports, and the own checks of the routed levels in `scripts/checks/` |
-| `flow/` | the layout scripts per level and stage, and their make rules |
+| `flow/` | the layout scripts per level and stage, and their make rules; `flow/eco/` the stages of release 1.1's ECO |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
 | `designs/`, `signoff/` | the sign-off command's design files and configurations; `signoff/*.limits.toml` are the specification's limits |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
@@ -87,24 +92,34 @@ The project needs the tools listed in `tools/README.rst`, and these open tools (
 the runs used): the ASAP7 platform of the installed OpenROAD flow scripts, found through
 `FLOW_HOME` (the flow folder, `/opt/orfs/flow` on this machine, which `.ci/run` takes when
 `FLOW_HOME` is unset), OpenROAD 26Q2 and its `sta`, Verilator 5.046, Yosys 0.69, KLayout 0.30.8 with
-its Python module (`PYTHON_EXE` names the interpreter that has it), and the sign-off command
-`signoff` 1.6d, whose verdict is the project's sign-off. `HOME` must be writable. `build/` holds
+its Python module (`PYTHON_EXE` names the interpreter that has it), GNU patch, the SMT solver z3
+4.13 (release 1.1's patch computation), and the sign-off command `signoff` 1.6d, whose verdict is
+the project's sign-off. `HOME` must be writable. `build/` holds
 every result and can be removed at any time. A first try is `.ci/run`, which installs the missing
 Debian packages, checks `FLOW_HOME` and the sign-off command, and runs `make -j3 --output-sync=target
 test`; a plain `make test` runs the same steps one after another and takes about an hour.
 
 - `make test` is the continuous-integration run (`.ci/run` calls it): the lock comparison, the unit
-  and smoke testbenches, the four-state reset check and its self-test, the top-level testbench,
-  coverage and mutants at both levels, the slice's flow through placement with its stage gate,
-  floorplan check and equivalence check, and the early sign-off of both levels. A clean-checkout run of
-  `.ci/run` on commit 38ab6c9, with an empty HOME and only `PATH` in its environment, passed in
-  11 min 26 s while the machine was otherwise idle (13 min 56 s on 79cac62).
-- `make signoff` builds the slice and then the top from RTL to GDS and their hand-off views (GDS,
-  LEF, Liberty per corner, netlist, SPEF, SDC under `build/*/handoff`), runs the sign-off command at
-  both levels, and then the own checks: scan shift through every chain, approved cells and SLVT
+  and smoke testbenches, the four-state reset check on RTL and synthesized netlists and its
+  self-test, the top-level testbench, coverage and mutants of the slice, of release 1.0's top and
+  of release 1.1's top, release 1.1's unit bench and its mutant self-test, the slice's flow through
+  placement with its stage gate, floorplan check and equivalence check, and the early sign-off of
+  the slice and both tops. A clean-checkout run of `.ci/run` on commit efaf992, with an empty HOME
+  and only `PATH` in its environment, passed in 13 min 33 s while two sign-off runs shared the
+  machine (14 min 29 s on 1e9d832; 11 min 26 s on 38ab6c9 before release 1.1's checks, on an
+  otherwise idle machine).
+- `make signoff` builds the slice and release 1.0's top from the frozen RTL to GDS, then release
+  1.1's top as the ECO on it (patch, placement, route, repair, fill, GDS), and their hand-off views
+  (GDS, LEF, Liberty per corner, netlist, SPEF, SDC under `build/frc_slice/handoff` and
+  `build/peel_frc_eco/handoff`), runs the sign-off command on the slice and on release 1.1's top
+  (`signoff/peel_frc_eco.toml`), and then the own checks: scan shift through every chain, approved cells and SLVT
   share, the targets that sign-off does not measure, the top's IR drop with the slices' current
   spread over their pins, flat timing across the hierarchy, clock arrivals, the bump plan, the
-  four-state reset check, and the self-test of each, which shows it failing on a broken input. On
+  four-state reset check on RTL, synthesized and routed netlists, and the self-test of each, which
+  shows it failing on a broken input. Both sign-off runs compare their figures with
+  `runs/signoff.csv` and fail where one drifts by more than 2%; `make signoff RECORD=1` writes the
+  file instead. `TOP_FINAL=build/peel_frc_pd` on the command line points the own checks and the
+  hand-off set at release 1.0's top, and `make signoff-peel_frc` runs release 1.0's sign-off. On
   this machine the slice's layout takes about 20 minutes and the top's about 30; the slice's
   sign-off about 35 minutes and the top's about 2 hours 10 minutes with eleven jobs (top-signoff-3), most of it in the
   command's one-thread constraint audits (`runs/top_signoff_time.rst`). From a clean checkout,
@@ -123,6 +138,19 @@ test`; a plain `make test` runs the same steps one after another and takes about
 
 The items that sign-off still fails stand in `tb/pending` with their figures. Beyond those:
 
+- Release 1.1 has no clean-checkout `make signoff` that ran to its end. Its first start (commit
+  1e9d832) was stopped when the project folder's sign-off run failed the crossing check, its
+  second (commit 1d5fdce) stopped at the hand-off set for want of a make dependency (mended in
+  efaf992) after it had rebuilt release 1.0's top and release 1.1's ECO byte for byte as in the
+  project folder and signed off the slice (SIGNOFF PASS, the lock and the record compared), and its
+  third (commit efaf992) the slice's layout, release 1.0's top, release 1.1's ECO, the slice's sign-off (SIGNOFF PASS, 29 passed, the lock and the record compared) and the top's hand-off set ran; the top's sign-off had passed lock, size, structure, equiv, bench, design, rtl, coverage, frozen, gatesim, placement, mutants and lvs when it was stopped at 05:59, at this record's landing. Its record check would have compared with release 1.0's rows, from which release 1.1's excepted endpoints differ by more than 2% (712 against 218), so the run had to be repeated on the commit that carries top-signoff-11c's record. The figures of release 1.1 therefore come from the project
+  folder's runs top-eco-1 and top-signoff-11c (`runs/eco_1_1.rst`).
+- Release 1.1's sign-off configuration carries release 1.0's limits and the [frozen] table, but no
+  goal of its own; the ECO's own targets are the flow's slack targets for the patch's paths (20 ps
+  of setup at SS and 6 ps of hold at FF in the flow's view), which its repair stage fails on.
+- A mutant that leaves the expansion sum uncleared in a clear is caught by release 1.1's unit
+  bench, not by the top-level bench (design review CC-8).
+
 - IR drop at the top, in the sign-off command. It reads 3.93% on VDD and 3.07% on VSS against the
   top's 1.75% at the slices' draw points: its solver draws each slice's 94 mA at one node of each
   of the slice's M5 pin straps, on the slice's centre line, and about 2% of the figure lies along
@@ -135,8 +163,7 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
 - The memories have no layout in the platform, so the GDS holds them as empty cells and DRC and LVS
   take them as black boxes; their timing rests on typical-only views with a 10% derate, and power
   and IR drop count only their Liberty and configured figures.
-- The top's margins are thin: setup +19.2 ps at SS and hold +4.8 ps at FF in sign-off
-  (top-signoff-3). The worst setup paths are inputs of the export and L2 links whose hold cells
+- The top's margins are thin: setup +20.5 ps at SS and hold +4.8 ps at FF in sign-off (top-signoff-11c; release 1.0 +19.2 ps and +4.8 ps in top-signoff-3). The worst setup paths are inputs of the export and L2 links whose hold cells
   the 0 ps least input delays require (`runs/top_hold_cells.rst`); sign-off's extraction reads up to
   about 10 ps worse than the flow's on those long port wires.
 - The router's coupling cures are turned off (`runs/top_repair_buffers.rst`), and crosstalk is
@@ -159,13 +186,68 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   same cells, shapes and instances in another cell order, and its two hand-off SDC files two
   derate lines in another order. No check of the flow covers the order; the cause was not traced.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 834e111. The commits after it change only this README and the records and
-documents under `runs/` and `doc/` that describe the release runs; the repository keeps no tags.
+Release 1.1 adds one core-side register, COUNTER_CLEAR at 0x02C: writing 1 to its bit 0 zeroes the
+seven event counters, it reads as 0, and addresses above 0x02C now fail with `apb_pslverr` (the
+interface, section Counter clear, and design review CC-1 to CC-8). Everything else is release 1.0's.
+The frozen RTL, testbench and layout scripts stay as they are, so make still rebuilds release 1.0's
+top, and release 1.1 is built on it:
 
-What is delivered, built by `make signoff` (or `make handoff` after it) under `build/frc_slice/handoff`
-and `build/peel_frc_pd/handoff`, each set with its `SHA256SUMS`:
+- `eco/counter_clear_rtl.patch` changes the top's two register units and `eco/counter_clear_tb.patch`
+  the testbench, its reference model and a unit bench; make applies both to a copy of the sources
+  (`make eco-src`) and synthesizes the copy with release 1.0's script (`make synth-peel_frc_eco`).
+- `scripts/eco_patch.py` (`make eco-patch-peel_frc`) computes the functional patch from release
+  1.0's routed netlist to that synthesized netlist: the 289 register inputs that change take their
+  new cones from it, back to nets that the start already computes, each such net proved equal by
+  the SMT solver; the gates left without loads are removed. The patch adds no register, so the scan
+  chains stay release 1.0's.
+- The stages of `flow/eco_layout.mk` (`make eco-final-peel_frc views-peel_frc_eco`) apply the patch
+  to release 1.0's final database, place the new cells on filler spans next to their loads with
+  every start cell locked, route the changed nets, repair setup and hold on the patch's own cells and
+  nets alone, fill, and stream the GDS (`runs/eco_1_1.rst`).
+
+Release 1.1's top (run top-eco-1, commit 1d5fdce) and its whole sign-off run top-signoff-11c
+(`make signoff-peel_frc_eco RECORD=1`, commit 1d5fdce):
+
+| Figure | Release 1.0 (top-final-4, top-signoff-3) | Release 1.1 (top-eco-1, top-signoff-11c) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF OPEN, 28 passed, open: ir | SIGNOFF OPEN, 29 passed, open: ir |
+| Frozen check | not applicable | passes: 467 cells added, 346 removed, 0 resized, 0 moved, 1,574 nets rerouted |
+| Standard cells, routed | 63,117 | 63,238 |
+| Cell area (um2) | 8,785.9 | 8,791.4 |
+| Setup at SS (sign-off) | +19.2 ps | +20.5 ps |
+| Hold at FF (sign-off, func / shift) | +4.8 ps / +4.1 ps | +4.8 ps / +4.1 ps |
+| Flat timing, func SS setup / FF hold | +29.94 ps / +4.56 ps | +30.07 ps / +4.65 ps |
+| Power at TT | 304.8 mW | 304.9 mW |
+| IR in sign-off at the slices' draw points (VDD / VSS) | 3.93% / 3.07% (pending, 'tool:') | 3.93% / 3.07% (pending, 'tool:') |
+| Own IR check (VDD / VSS) | 0.816% / 1.064% | 0.816% / 1.064% |
+| Coverage, lines / branches | 98.4% / 96.9% | 99.0% / 97.8% |
+| Mutants, all / control | 96.7% / 95% | 96.7% / 95% |
+
+The slices' RTL, layout and sign-off do not change: slice-signoff-3 stands for the same RTL and GDS,
+and the slice's sign-off in make signoff compares with its committed record (it passed so in the
+clean-checkout runs release-1.1-b and -c, with the lock compared).
+
+Release 1.1 is not yet released. Its design, flow and scripts are those of commit efaf992, and the
+commits after it change only this README, `runs/` (among them `runs/signoff.csv`, recorded by
+top-signoff-11c) and `doc/`. A release needs a clean-checkout `make signoff` of the commit that
+carries that record, run to its end; none has ended yet (see the open items).
+
+To rebuild release 1.0, clone commit 834e111 and run `make -j2 signoff` (run release-1); in a
+checkout of release 1.1, `make final-peel_frc views-peel_frc` rebuilds release 1.0's top from the
+frozen RTL in `build/peel_frc_pd`, byte for byte as in release-1, and that layout is the ECO's start.
+To rebuild release 1.1, clone its commit and run `make -j2 signoff`: it builds release 1.0's layouts,
+the ECO on them, and signs off the slice and release 1.1's top. No such run of release 1.1 has ended yet (see the open items and `runs/eco_1_1.rst`).
+
+
+Release 1.0 is commit 834e111. The commits after it up to 92e6051 change only this README and the
+records and documents under `runs/` and `doc/` that describe the release runs; the later ones add
+release 1.1 and leave release 1.0's RTL, testbench and layout scripts as they are. The repository
+keeps no tags.
+
+What is delivered, built by `make signoff` of commit 834e111 (or `make handoff` after it) under
+`build/frc_slice/handoff` and `build/peel_frc_pd/handoff`, each set with its `SHA256SUMS`:
 
 - GDS (the top merged with the four slices and the kit's cells; the memories are empty cells), the
   LEF abstract, Liberty for SS, TT and FF (each corner written in a session of its own, from an SDC
