@@ -142,7 +142,7 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   1e9d832) was stopped when the project folder's sign-off run failed the crossing check, its
   second (commit 1d5fdce) stopped at the hand-off set for want of a make dependency (mended in
   efaf992) after it had rebuilt release 1.0's top and release 1.1's ECO byte for byte as in the
-  project folder and signed off the slice (SIGNOFF PASS, the lock and the record compared), and its
+  project folder and signed off the slice (SIGNOFF PASS, the lock and the record compared), and in its
   third (commit efaf992) the slice's layout, release 1.0's top, release 1.1's ECO, the slice's sign-off (SIGNOFF PASS, 29 passed, the lock and the record compared) and the top's hand-off set ran; the top's sign-off had passed lock, size, structure, equiv, bench, design, rtl, coverage, frozen, gatesim, placement, mutants and lvs when it was stopped at 05:59, at this record's landing. Its record check would have compared with release 1.0's rows, from which release 1.1's excepted endpoints differ by more than 2% (712 against 218), so the run had to be repeated on the commit that carries top-signoff-11c's record. The figures of release 1.1 therefore come from the project
   folder's runs top-eco-1 and top-signoff-11c (`runs/eco_1_1.rst`).
 - Release 1.1's sign-off configuration carries release 1.0's limits and the [frozen] table, but no
@@ -150,7 +150,6 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   of setup at SS and 6 ps of hold at FF in the flow's view), which its repair stage fails on.
 - A mutant that leaves the expansion sum uncleared in a clear is caught by release 1.1's unit
   bench, not by the top-level bench (design review CC-8).
-
 - IR drop at the top, in the sign-off command. It reads 3.93% on VDD and 3.07% on VSS against the
   top's 1.75% at the slices' draw points: its solver draws each slice's 94 mA at one node of each
   of the slice's M5 pin straps, on the slice's centre line, and about 2% of the figure lies along
