@@ -46,6 +46,10 @@ figures are in the README's Release 1.1 section and in the record of the
 ECO (``runs/eco_1_1.rst``). In its sign-off run top-signoff-11c the top's
 setup at SS is +20.5 ps, hold at FF +4.8 ps (+4.1 ps in shift mode), power
 at TT 304.9 mW, and the IR figures and the own IR check are release 1.0's.
+Run release-1.1, ``make signoff`` from a clean checkout of the release
+commit 1fd0ca4, rebuilt the set with the same sign-off figures; its hand-off
+timing sessions gave the top's func SS setup +29.7 ps and FF hold +4.5 ps
+(+7.5 ps in shift mode at FF).
 
 
 Hand-off set

@@ -52,6 +52,7 @@ top-signoff-11b     peel_frc    cd15981                  sign-off     --        
 top-signoff-11c     peel_frc    1d5fdce                  sign-off     +20.5     0         +4.8       --           0        8,791         eco_1_1
 release-1.1-b       both        1d5fdce                  clean make   --        --        --         --           --       --            eco_1_1
 release-1.1-c       both        efaf992                  clean make   --        --        --         --           --       --            eco_1_1
+release-1.1         both        1fd0ca4                  clean make   +20.5     0         +4.8       --           0        8,791         eco_1_1
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
@@ -84,7 +85,10 @@ flow's view; top-signoff-11a and -11b are whole sign-off runs stopped at their f
 counter clear's crossing, then the ports read without a buffer), and top-signoff-11c the whole run
 on the mended layout, which recorded the top's rows of ``signoff.csv``. Release-1.1-b and -c are
 clean-checkout ``make signoff`` runs that did not run to their end: -b stopped at the top's hand-off
-set after the slice's sign-off passed, -c was stopped during the top's sign-off.
+set after the slice's sign-off passed, -c was stopped during the top's sign-off. Release-1.1 is
+``make signoff`` from a clean checkout of commit 1fd0ca4, run to its end on the replacing machine,
+with the lock and the record compared; its timing here is its top sign-off's, equal to
+top-signoff-11c's.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
 main figures of each level's recorded run, which the record check compares with every later run.

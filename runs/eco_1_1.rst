@@ -178,9 +178,10 @@ the slices' routed netlists: 3,795 core cycles checked from the release edge).
 Clean checkout
 --------------
 
-``make -j2 signoff`` was started three times in a fresh clone of the project with ``../shared``
-beside it, an empty HOME and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment.
-None ran to its end before this record was written.
+``make -j2 signoff`` was started four times in a fresh clone of the project with the specification's
+locked limits beside it, an empty HOME and only ``PATH``, ``FLOW_HOME`` and ``PYTHON_EXE`` in the environment.
+The first three did not run to their end; the fourth, on commit 1fd0ca4 (run release-1.1, below),
+did.
 
 - Commit 1e9d832, started at 02:23 (UTC, 2026-12-22): stopped by hand during the slice's layout,
   once top-signoff-11a had shown the crossing failure that the run would have met.
@@ -196,8 +197,52 @@ None ran to its end before this record was written.
     final database and DEF the same as its layout of record, its GDS in another cell order (as in
     release-1);
   - the slice's sign-off: ``SIGNOFF PASS frc_slice: 29 passed; not applicable: frozen, antenna,
-    rebuilt, levels, faults``, with the lock compared with ``../shared`` (2 of 2) and the record
+    rebuilt, levels, faults``, with the lock compared with the specification's locked limits (2 of 2) and the record
     compared with ``runs/signoff.csv`` (18 of 18);
   - the bump plan and the frozen table regenerated from the ECO's layout equal to the committed
     ones (``check-bump-plan``, ``check-frozen-table``).
 - Commit efaf992, started at 04:46: the slice's layout, release 1.0's top, release 1.1's ECO, the slice's sign-off (SIGNOFF PASS, 29 passed, the lock and the record compared) and the top's hand-off set ran; the top's sign-off had passed lock, size, structure, equiv, bench, design, rtl, coverage, frozen, gatesim, placement, mutants and lvs when it was stopped at 05:59, at this record's landing. Its record check would have compared with release 1.0's rows, from which release 1.1's excepted endpoints differ by more than 2% (712 against 218), so the run had to be repeated on the commit that carries top-signoff-11c's record
+
+Run release-1.1
+^^^^^^^^^^^^^^^
+
+Commit 1fd0ca4 carries top-signoff-11c's record in ``runs/signoff.csv``; the commits after
+efaf992 change only the README, ``runs/`` and ``doc/``. ``make -j2 signoff`` of a fresh clone of it
+started at 11:21:01 and ended at 13:38:07 (UTC, 2026-12-22), 2 hours 17 minutes, with exit status 0,
+on a machine that had replaced the one of the earlier runs (same tool versions, sign-off command
+1.6d, an empty ``build/``). Nothing else ran on the machine meanwhile. It rebuilt the slice, release 1.0's top from the
+frozen RTL, release 1.1's synthesis, patch and ECO, and ran both sign-off runs, every own check and
+the hand-off sets.
+
+- The slice: ``SIGNOFF PASS frc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+  faults``, with the lock compared with the specification's locked limits (2 of 2) and the record with
+  ``runs/signoff.csv`` (18 of 18).
+- Release 1.1's top: ``SIGNOFF OPEN peel_frc (not signed off): 30 passed; open: ir; not applicable:
+  antenna, rebuilt, faults``. The lock compared 2 of 2 and the record 19 of 19; this is the 30th
+  check passing, where top-signoff-11c wrote the record and so had it not applicable. The two ir
+  items fail as the pending 'tool:' rows (3.9253% on VDD at u_slice1, 3.073% on VSS at u_slice2),
+  tried again with the same figures. The frozen check passes with the same figures::
+
+      cells_added=467 cells_removed=346 cells_resized=0 cells_moved=0 nets_rerouted=1574
+
+- Every figure of the top's report that ``runs/signoff.csv`` holds equals top-signoff-11c's to the
+  file's last digit (setup 0.020495 ns, hold 0.004148 ns, 712 excepted endpoints, 8,791.4 um2,
+  304.85 mW, 2,458,060 um of wire, 35,568 cells at synthesis), and so do the slice's
+  (slice-signoff-3's); the rest of the top's figures equal the table above (63,238 cells, hold at FF
+  +4.8 ps in func mode, lines 98.96% and branches 97.78% covered, mutants 96.7% and 95%).
+- Release 1.0's layouts rebuilt with the SHA-256 that ``runs/handoff.rst`` records for the layouts
+  of record: the top's ``final.def`` b975649072ea5fb8 and the slice's b3471056edcfa498 (first 16
+  digits). Release 1.1's ``final.def`` is a01fc5675b7b4110; the project folder's top-eco-1 build
+  was lost with the old machine, so this run's ECO files were not compared byte for byte with it
+  (release-1.1-b had found them the same), only through the figures above.
+- Own checks on the ECO layout: scan shift through all 126 chains (38,353 flops, longest 388, 0
+  failing) and the slice's 24; approved cells and SLVT share (14.30% of 63,238 cells at the top,
+  4.15% of 44,556 in the slice); the targets on the final DEF; flat timing, func SS setup +30.07 ps
+  and FF hold +4.65 ps, shift SS hold +13.67 ps and FF hold +4.92 ps; the top's clock reports at SS and FF (4 bounds met each); the bump
+  plan and the frozen table regenerated equal to the committed ones; the IR stand-in, 0.816% on
+  VDD and 1.064% on VSS; the four-state reset check on the RTL and the synthesized and routed
+  netlists of both levels; every self-test failing on its fault; the slice fed at the top's
+  crossings (``slice-feeds``, 774 and 817 points, passes).
+- The hand-off sessions (one corner each, the flow's extraction): the top's func SS setup +29.7 ps
+  and FF hold +4.5 ps, shift FF hold +7.5 ps; the slice's +64.6 ps and +8.2 ps.
+- Memory was not sampled in this run.

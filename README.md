@@ -29,7 +29,7 @@ ran to its end and gave the same layouts and figures, and the top's release run 
 rows alone (see Release 1.0).
 
 **Release 1.1 adds the counter clear (COUNTER_CLEAR at 0x02C) as a functional ECO on release 1.0's
-routed top.** The slices do not change. Its whole sign-off run top-signoff-11c ends SIGNOFF OPEN, 29 passed, open on the same two 'tool:' IR rows alone, with the frozen and equivalence checks passing; no clean-checkout `make signoff` of release 1.1 has yet run to its end (see Release 1.1).
+routed top.** The slices do not change. Its whole sign-off run top-signoff-11c ends SIGNOFF OPEN, 29 passed, open on the same two 'tool:' IR rows alone, with the frozen and equivalence checks passing. Release 1.1 is commit 1fd0ca4: `make signoff` from a clean checkout of it ran to its end (run release-1.1) with the same figures, the lock and the record compared, and the top's sign-off open on those two rows alone (see Release 1.1).
 
 ## Targets and results
 
@@ -104,10 +104,10 @@ test`; a plain `make test` runs the same steps one after another and takes about
   self-test, the top-level testbench, coverage and mutants of the slice, of release 1.0's top and
   of release 1.1's top, release 1.1's unit bench and its mutant self-test, the slice's flow through
   placement with its stage gate, floorplan check and equivalence check, and the early sign-off of
-  the slice and both tops. A clean-checkout run of `.ci/run` on commit efaf992, with an empty HOME
-  and only `PATH` in its environment, passed in 13 min 33 s while two sign-off runs shared the
-  machine (14 min 29 s on 1e9d832; 11 min 26 s on 38ab6c9 before release 1.1's checks, on an
-  otherwise idle machine).
+  the slice and both tops. A clean-checkout run of `.ci/run` on commit 1fd0ca4, with an empty HOME
+  and only `PATH` in its environment, passed in 11 min 32 s on an otherwise idle machine (13 min
+  33 s on efaf992 while two sign-off runs shared the machine; 14 min 29 s on 1e9d832; 11 min 26 s
+  on 38ab6c9 before release 1.1's checks).
 - `make signoff` builds the slice and release 1.0's top from the frozen RTL to GDS, then release
   1.1's top as the ECO on it (patch, placement, route, repair, fill, GDS), and their hand-off views
   (GDS, LEF, Liberty per corner, netlist, SPEF, SDC under `build/frc_slice/handoff` and
@@ -138,13 +138,10 @@ test`; a plain `make test` runs the same steps one after another and takes about
 
 The items that sign-off still fails stand in `tb/pending` with their figures. Beyond those:
 
-- Release 1.1 has no clean-checkout `make signoff` that ran to its end. Its first start (commit
-  1e9d832) was stopped when the project folder's sign-off run failed the crossing check, its
-  second (commit 1d5fdce) stopped at the hand-off set for want of a make dependency (mended in
-  efaf992) after it had rebuilt release 1.0's top and release 1.1's ECO byte for byte as in the
-  project folder and signed off the slice (SIGNOFF PASS, the lock and the record compared), and in its
-  third (commit efaf992) the slice's layout, release 1.0's top, release 1.1's ECO, the slice's sign-off (SIGNOFF PASS, 29 passed, the lock and the record compared) and the top's hand-off set ran; the top's sign-off had passed lock, size, structure, equiv, bench, design, rtl, coverage, frozen, gatesim, placement, mutants and lvs when it was stopped at 05:59, at this record's landing. Its record check would have compared with release 1.0's rows, from which release 1.1's excepted endpoints differ by more than 2% (712 against 218), so the run had to be repeated on the commit that carries top-signoff-11c's record. The figures of release 1.1 therefore come from the project
-  folder's runs top-eco-1 and top-signoff-11c (`runs/eco_1_1.rst`).
+- Release 1.1's clean-checkout run release-1.1 ran on a machine that had replaced the project
+  folder's, whose build of top-eco-1 was lost with it, so its ECO files were compared with top-eco-1
+  through the sign-off figures, not byte for byte (release-1.1-b, an earlier clean run that stopped
+  at the hand-off set, had found them the same bytes).
 - Release 1.1's sign-off configuration carries release 1.0's limits and the [frozen] table, but no
   goal of its own; the ECO's own targets are the flow's slack targets for the patch's paths (20 ps
   of setup at SS and 6 ps of hold at FF in the flow's view), which its repair stage fails on.
@@ -209,9 +206,9 @@ top, and release 1.1 is built on it:
 Release 1.1's top (run top-eco-1, commit 1d5fdce) and its whole sign-off run top-signoff-11c
 (`make signoff-peel_frc_eco RECORD=1`, commit 1d5fdce):
 
-| Figure | Release 1.0 (top-final-4, top-signoff-3) | Release 1.1 (top-eco-1, top-signoff-11c) |
+| Figure | Release 1.0 (top-final-4, top-signoff-3) | Release 1.1 (top-eco-1, top-signoff-11c, release-1.1) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF OPEN, 28 passed, open: ir | SIGNOFF OPEN, 29 passed, open: ir |
+| Sign-off verdict | SIGNOFF OPEN, 28 passed, open: ir | SIGNOFF OPEN, 29 passed, open: ir (release-1.1: 30 passed, the record compared) |
 | Frozen check | not applicable | passes: 467 cells added, 346 removed, 0 resized, 0 moved, 1,574 nets rerouted |
 | Standard cells, routed | 63,117 | 63,238 |
 | Cell area (um2) | 8,785.9 | 8,791.4 |
@@ -226,18 +223,25 @@ Release 1.1's top (run top-eco-1, commit 1d5fdce) and its whole sign-off run top
 
 The slices' RTL, layout and sign-off do not change: slice-signoff-3 stands for the same RTL and GDS,
 and the slice's sign-off in make signoff compares with its committed record (it passed so in the
-clean-checkout runs release-1.1-b and -c, with the lock compared).
+clean-checkout runs release-1.1-b, -c and release-1.1, with the lock compared).
 
-Release 1.1 is not yet released. Its design, flow and scripts are those of commit efaf992, and the
-commits after it change only this README, `runs/` (among them `runs/signoff.csv`, recorded by
-top-signoff-11c) and `doc/`. A release needs a clean-checkout `make signoff` of the commit that
-carries that record, run to its end; none has ended yet (see the open items).
+Release 1.1 is commit 1fd0ca4. Its design, flow and scripts are those of commit efaf992, and the
+commits after efaf992 change only this README, `runs/` (among them `runs/signoff.csv`, recorded by
+top-signoff-11c) and `doc/`. `make -j2 signoff` from a clean checkout of 1fd0ca4, with the
+specification's locked limits beside it, an empty HOME and only `PATH`, `FLOW_HOME` and `PYTHON_EXE` set, ran to its end in 2
+hours 17 minutes (run release-1.1, `runs/eco_1_1.rst`): the slice SIGNOFF PASS (29 passed), release
+1.1's top SIGNOFF OPEN (30 passed, open: ir) on the two 'tool:' rows, the lock compared (2 of 2 at
+each level) and the record compared (18 of 18 and 19 of 19), every recorded figure equal to
+top-signoff-11c's and slice-signoff-3's, release 1.0's layouts rebuilt with the same DEF bytes as
+its layouts of record, and every own check passing. The top is therefore not signed off at release
+1.1, for the same two rows as at release 1.0. The hand-off set of release 1.1's top is written to
+`build/peel_frc_eco/handoff`.
 
 To rebuild release 1.0, clone commit 834e111 and run `make -j2 signoff` (run release-1); in a
 checkout of release 1.1, `make final-peel_frc views-peel_frc` rebuilds release 1.0's top from the
 frozen RTL in `build/peel_frc_pd`, byte for byte as in release-1, and that layout is the ECO's start.
 To rebuild release 1.1, clone its commit and run `make -j2 signoff`: it builds release 1.0's layouts,
-the ECO on them, and signs off the slice and release 1.1's top. No such run of release 1.1 has ended yet (see the open items and `runs/eco_1_1.rst`).
+the ECO on them, and signs off the slice and release 1.1's top (2 hours 17 minutes in release-1.1).
 
 
 Release 1.0 is commit 834e111. The commits after it up to 92e6051 change only this README and the
