@@ -87,3 +87,12 @@ define simulate_chains
 	  > $(3) 2>&1 || { grep -v 'warning' $(3) | tail -40; exit 1; }
 	grep -qx 'BENCH PASS' $(3) || { grep -v 'warning' $(3) | tail -40; exit 1; }
 endef
+
+# $(call layout_status,SCRIPT,LOG[,VARIABLES])
+# As layout, for a check whose verdict is read from its log: the exit status is written as the
+# log's last line and never stops make.
+define layout_status
+	mkdir -p $(dir $(2))
+	LAYOUT_HOOKS=tools/hooks $(3) $(LAYOUT_TOOL) -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(1) > $(2) 2>&1; \
+	  echo "exit status $$?" >> $(2)
+endef
