@@ -22,6 +22,7 @@ include flow/eco.mk
 -include flow/timing.mk
 include flow/handoff.mk
 include flow/picture.mk
+-include flow/crosstalk.mk
 -include tb/tb.mk
 -include murphi/model.mk
 
