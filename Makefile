@@ -22,6 +22,9 @@ include flow/eco.mk
 -include flow/timing.mk
 include flow/handoff.mk
 include flow/picture.mk
+-include flow/crosstalk_extract.mk
+-include flow/crosstalk_margins.mk
+-include flow/crosstalk_glitch.mk
 -include flow/crosstalk.mk
 -include tb/tb.mk
 -include murphi/model.mk
@@ -48,6 +51,7 @@ help:
 	@echo "make handoff    the hand-off set of both levels, after make signoff"
 	@echo "make slice-feeds  the slice's IR check fed at the top's via stacks"
 	@echo "make picture    the floorplan picture of the top's final layout"
+	@echo "make crosstalk  crosstalk delay and glitch of both levels and flat, with the self-tests, after make signoff"
 
 test: ci
 
@@ -134,6 +138,7 @@ signoff-peel_frc: final-frc_slice handoff-frc_slice final-peel_frc views-peel_fr
 own-checks: signoff-frc_slice signoff-peel_frc_eco
 	$(MAKE) --no-print-directory checks checks-selftest flat-timing clock-report-frc_slice clock-report-peel_frc \
 	  timing-selftest reset-x reset-x-selftest
+	$(MAKE) --no-print-directory crosstalk
 
 # The committed bump plan must be the one that the top's final power grid gives.
 check-bump-plan: $(TOP_FINAL)/final.def scripts/bump_plan.py

@@ -15,6 +15,14 @@ xtalk_inputs = XTALK_LEVEL=$(1) XTALK_MODE=$(2) XTALK_CORNER=$(3) XTALK_READING=
   XTALK_REPORT=$(6) XTALK_VIEW=$(VIEW_DIR) XTALK_TOP_NETLIST=$(TOP_FINAL)/final.v \
   XTALK_SLICE_NETLIST=$(SLICE_BUILD)/final.v XTALK_SLICE_VIEWS=$(SLICE_BUILD)/views
 
+# ALL OF IT
+# Extraction and margins first; the delay and glitch runs of each level and corner are independent,
+# and each stops make only on a failure that the list of misses does not hold.
+crosstalk:
+	$(MAKE) --no-print-directory coupling-spef noise-margins
+	$(MAKE) --no-print-directory -k crosstalk-timing crosstalk-glitch
+	$(MAKE) --no-print-directory crosstalk-selftest coupling-extract-selftest noise-margins-selftest glitch-selftest
+
 # TIMING
 # The envelope first, which also writes each driver's switching window; the windows reading then
 # grounds the couplings whose nets cannot switch together and times again. Both are reported; the
@@ -41,9 +49,26 @@ endef
 crosstalk-timing-%: $(VIEW_DIR)/removed.txt
 	$(call xtalk_timing,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(word 3,$(subst -, ,$*)))
 
+# GLITCH
+# $(call xtalk_glitch,LEVEL,CORNER)
+define xtalk_glitch
+	mkdir -p $(XTALK_BUILD)/$(1)/logs
+	$(call glitch_check,$(1),$(2),$(GLITCH_SPEF_$(1)),$(XTALK_BUILD)/$(1)/glitch_$(2).rpt,\
+	  $(if $(filter peel_frc,$(1)),--lib $(GLITCH_SLICE_VIEW)/frc_slice_$(2).lib)) \
+	  > $(XTALK_BUILD)/$(1)/logs/glitch_$(2).log 2>&1; echo "exit status $$?" >> $(XTALK_BUILD)/$(1)/logs/glitch_$(2).log
+	python3 scripts/crosstalk_verdict.py $(XTALK_MISSES) glitch_check "$(1) all $(2) ramp" \
+	  $(XTALK_BUILD)/$(1)/logs/glitch_$(2).log
+endef
+
+.PHONY: crosstalk-glitch
+crosstalk-glitch: $(foreach level,$(XTALK_LEVELS),$(foreach corner,$(XTALK_CORNERS),crosstalk-glitch-$(level)-$(corner)))
+
+crosstalk-glitch-%: $(VIEW_DIR)/removed.txt
+	$(call xtalk_glitch,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)))
+
 # SELF-TEST
 # Each check runs on a broken copy of one input and must fail there with the fault's own message.
-XTALK_SELFTEST := $(XTALK_BUILD)/selftest
+XTALK_SELFTEST := $(XTALK_BUILD)/timing_selftest
 XTALK_SELFTEST_SPEF = $(call XTALK_SPEF,frc_slice)
 
 # $(call xtalk_expect_failure,LOG,PATTERN,TEXT,COMMAND)
@@ -95,3 +120,14 @@ crosstalk-selftest: $(VIEW_DIR)/removed.txt
 	  $(XTALK_SELFTEST)/passing.log)
 	python3 scripts/crosstalk_verdict.py $(XTALK_SELFTEST)/misses.txt crosstalk_timing "frc_slice func SS windows" \
 	  $(XTALK_SELFTEST)/failing.log
+
+# LIST OF MISSES
+# Written anew from the judged logs after a measurement; the reason names the record that states it.
+XTALK_MISS_REASON ?= release 1.1 layouts, open (runs/ record: crosstalk)
+
+.PHONY: crosstalk-misses
+crosstalk-misses:
+	python3 scripts/crosstalk_verdict.py --write $(XTALK_MISSES) '$(XTALK_MISS_REASON)' \
+	  $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),\
+	  $(XTALK_BUILD)/$(level)/logs/windows_$(mode)_$(corner).log))) \
+	  $(foreach level,$(XTALK_LEVELS),$(foreach corner,$(XTALK_CORNERS),$(XTALK_BUILD)/$(level)/logs/glitch_$(corner).log))

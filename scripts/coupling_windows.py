@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 # WINDOWS
@@ -86,6 +87,10 @@ class Switching:
         self.cache[driver] = result
         return result
 
+    def is_clock(self, driver):
+        entry = self.windows.get(driver)
+        return entry is not None and entry[0] == "clock"
+
     def overlap(self, first, second):
         one = self.of(first)
         two = self.of(second)
@@ -170,8 +175,12 @@ def main():
     parser.add_argument("windows")
     parser.add_argument("output")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--shield-clocks", nargs="?", const=".*", default=None, metavar="PATTERN",
+                        help="also ground every coupling of a clock net whose driver matches PATTERN (all clock nets "
+                             "without one), as a shield beside each such clock wire would")
     arguments = parser.parse_args()
 
+    shield = re.compile(arguments.shield_clocks) if arguments.shield_clocks is not None else None
     periods, windows = read_windows(arguments.windows)
     names, unit, net_of, driver_of = read_nets(arguments.spef)
     switching = Switching(periods, windows)
@@ -214,6 +223,9 @@ def main():
                 first = drivers.get(net)
                 second = drivers.get(other)
                 together = first is None or second is None or switching.overlap(first, second)
+                if shield is not None and together:
+                    together = not any(name is not None and switching.is_clock(name) and shield.search(name)
+                                       for name in (first, second))
                 capacitance = float(value)
                 if together:
                     kept += capacitance

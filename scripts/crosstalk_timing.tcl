@@ -428,7 +428,7 @@ foreach group $group_names {
       set worst ""
       set count 0
       set total 0.0
-      with_output_to_variable text {report_checks -path_delay max -path_group $group -format end \
+      with_output_to_variable text {report_checks -path_delay max -path_group [list $group] -format end \
         -slack_max [expr {$push + 1.0}] -group_path_count 10000000 -endpoint_path_count 1}
       foreach line [split $text \n] {
         if {[regexp {^\s*(\S+)\s.*\s(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> endpoint slack]} {
@@ -461,7 +461,7 @@ puts $out "Wire capacitance of $raised of [dict size $envelope_caps] sampled net
 
 foreach side {max min} {
   foreach group $group_names {
-    with_output_to_variable text {report_checks -path_delay $side -path_group $group -group_path_count $paths \
+    with_output_to_variable text {report_checks -path_delay $side -path_group [list $group] -group_path_count $paths \
       -endpoint_path_count 1 -format full_clock_expanded -fields {capacitance slew fanout} -digits 2}
     if {[string trim $text] ne "" && ![string match "No paths found*" [string trim $text]]} {
       puts $out "\n[expr {$side eq "max" ? "SETUP" : "HOLD"}] PATHS OF $group, ENVELOPE\n$text"

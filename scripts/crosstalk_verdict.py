@@ -5,7 +5,7 @@ import sys
 # MISSES
 # A listed miss is one line: CHECK LEVEL MODE CORNER READING SIDE CLASS -- REASON. It matches a
 # failure of that check, level, mode, corner, reading and side in that class, whatever its slack.
-FAILURE = re.compile(r"^(\S+): FAIL (\S+) (\S+) (\S+) (\S+) (setup|hold|glitch\S*) .* in (\S+) \(")
+FAILURE = re.compile(r"^(\S+): FAIL (\S+) (\S+) (\S+) (\S+) (setup|hold|glitch\S*) .* in (.+) \(\d+ \w+\)$")
 
 
 def fail(message):
@@ -27,14 +27,37 @@ def read_misses(path):
             if " -- " not in text:
                 fail(f"{path}:{number}: a miss without its reason: {text}")
             key, reason = text.split(" -- ", 1)
-            fields = key.split()
+            fields = key.split(None, 6)
             if len(fields) != 7 or not reason.strip():
                 fail(f"{path}:{number}: unparsed line: {text}")
-            misses[tuple(fields)] = reason.strip()
+            misses[tuple(fields[:6]) + (fields[6].strip(),)] = reason.strip()
     return misses
 
 
+# A list written from the judged logs of a measurement, for make crosstalk-misses.
+def write_misses(path, reason, logs):
+    keys = []
+    for log in logs:
+        try:
+            lines = open(log).read().splitlines()
+        except OSError:
+            fail(f"missing log {log}")
+        for line in lines:
+            match = FAILURE.match(line)
+            if match and match.group(1) in ("crosstalk_timing", "glitch_check") and match.groups() not in keys:
+                keys.append(match.groups())
+    with open(path, "w") as out:
+        out.write("# Written by make crosstalk-misses from the judged crosstalk logs; do not edit by hand.\n")
+        out.write("# CHECK LEVEL MODE CORNER READING SIDE CLASS -- REASON\n")
+        for key in keys:
+            out.write(f"{' '.join(key)} -- {reason}\n")
+    print(f"crosstalk_verdict: {len(keys)} misses written to {path}")
+
+
 def main():
+    if len(sys.argv) >= 4 and sys.argv[1] == "--write":
+        write_misses(sys.argv[2], sys.argv[3], sys.argv[4:])
+        return
     if len(sys.argv) < 5:
         fail("usage: crosstalk_verdict.py MISSES CHECK 'LEVEL MODE CORNER READING' LOG... (the last log is judged)")
     misses = read_misses(sys.argv[1])
