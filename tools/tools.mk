@@ -22,7 +22,8 @@ define synthesize
 endef
 
 # Settings that only laypnr takes, sourced by the stage scripts at named points.
-LAYOUT_HOOK_FILES := $(wildcard tools/hooks/*.tcl)
+# The crosstalk extraction's hook is sourced by no layout stage, so it stays out of their content stamps.
+LAYOUT_HOOK_FILES := $(filter-out tools/hooks/coupling_extract.tcl,$(wildcard tools/hooks/*.tcl))
 
 # $(call layout,SCRIPT,LOG[,VARIABLES])
 # Runs one stage script of the layout flow with VARIABLES in its environment; the script reads
