@@ -1,7 +1,6 @@
 # NOISE MARGINS
 # Unity-gain points of the smallest approved inverter and of the data inputs of the flops that the
 # routed netlists use, from the kit's transistor netlists and models in ngspice, at both corners.
-# The netlists are prerequisites, so on a tree without them make builds the layouts first.
 CROSSTALK_BUILD ?= build/crosstalk
 # The machine's kits lie under /opt/pdk where the environment names no other place.
 PDK_ROOT ?= /opt/pdk
@@ -21,11 +20,10 @@ noise_margins = $(NOISE_PYTHON) scripts/noise_margins.py --view $(VIEW_DIR) --ki
 
 .PHONY: noise-margins noise-margins-selftest
 
-noise-margins: $(NOISE_TABLE)
-
-$(NOISE_TABLE): scripts/noise_margins.py $(VIEW_DIR)/removed.txt $(NOISE_NETLISTS) $(NOISE_KIT_FILES)
+# The netlists are read as they stand and never rebuilt, so the table is written on every call.
+noise-margins: $(VIEW_DIR)/removed.txt
 	mkdir -p $(NOISE_WORK)
-	$(call noise_margins,$(NOISE_WORK),$@,$(NOISE_LOG),$(NOISE_NETLISTS)) || { cat $(NOISE_LOG); exit 1; }
+	$(call noise_margins,$(NOISE_WORK),$(NOISE_TABLE),$(NOISE_LOG),$(NOISE_NETLISTS)) || { cat $(NOISE_LOG); exit 1; }
 	grep -h '^noise_margins: \(SS\|FF\|PASS\)' $(NOISE_LOG)
 
 # SELF-TEST
