@@ -13,7 +13,8 @@ XTALK_MISSES ?= signoff/crosstalk_misses.txt
 # $(call xtalk_inputs,LEVEL,MODE,CORNER,READING,SPEF,REPORT)
 xtalk_inputs = XTALK_LEVEL=$(1) XTALK_MODE=$(2) XTALK_CORNER=$(3) XTALK_READING=$(4) XTALK_SPEF=$(5) \
   XTALK_REPORT=$(6) XTALK_VIEW=$(VIEW_DIR) XTALK_TOP_NETLIST=$(TOP_FINAL)/final.v \
-  XTALK_SLICE_NETLIST=$(SLICE_BUILD)/final.v XTALK_SLICE_VIEWS=$(SLICE_BUILD)/views
+  XTALK_SLICE_NETLIST=$(XTALK_SLICE_NETLIST) XTALK_SLICE_VIEWS=$(SLICE_BUILD)/views
+XTALK_SLICE_NETLIST ?= $(SLICE_BUILD)/final.v
 
 # ALL OF IT
 # Extraction and margins first; the delay and glitch runs of each level and corner are independent,
@@ -131,3 +132,30 @@ crosstalk-misses:
 	  $(foreach level,$(XTALK_LEVELS),$(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),\
 	  $(XTALK_BUILD)/$(level)/logs/windows_$(mode)_$(corner).log))) \
 	  $(foreach level,$(XTALK_LEVELS),$(foreach corner,$(XTALK_CORNERS),$(XTALK_BUILD)/$(level)/logs/glitch_$(corner).log))
+
+# CLOCK SPACING TRIAL
+# Outside make signoff: the slice's route stage again from its clock-tree database, with the clock
+# port's net and the clock nets whose driver pins match TRIAL_CLOCK_NETS under a non-default rule of
+# TRIAL_SPACING, then its couplings and the slice's crosstalk timing in func mode. The same timing of
+# the layout of record at its route stage is the trial's reference (slice-route-couplings).
+TRIAL_BUILD ?= build/trials/clock_spacing
+TRIAL_SPACING ?= *3
+TRIAL_CLOCK_NETS ?= ^(clkbuf_[0-9]|.*u_icg)
+
+.PHONY: slice-clock-spacing-trial slice-route-couplings
+slice-clock-spacing-trial: $(VIEW_DIR)/removed.txt
+	rm -rf $(TRIAL_BUILD)
+	mkdir -p $(TRIAL_BUILD)/frc_slice
+	$(call layout,flow/frc_slice/clock_spacing_trial.tcl,$(TRIAL_BUILD)/route.log,FLOW_BUILD=$(TRIAL_BUILD) \
+	  TRIAL_START=$(SLICE_BUILD)/6_cts.odb 'TRIAL_SPACING=$(TRIAL_SPACING)' 'TRIAL_CLOCK_NETS=$(TRIAL_CLOCK_NETS)')
+	grep -h -e '^clock_spacing_trial' -e 'DRT-9910' -e 'overflow of' $(TRIAL_BUILD)/route.log | head -4
+	mv $(TRIAL_BUILD)/coupling.spef $(TRIAL_BUILD)/frc_slice/coupling.spef
+	-$(MAKE) --no-print-directory -k crosstalk-timing-frc_slice-func-SS crosstalk-timing-frc_slice-func-FF \
+	  XTALK_BUILD=$(TRIAL_BUILD) XTALK_SLICE_NETLIST=$(TRIAL_BUILD)/7_route.v
+
+slice-route-couplings: $(VIEW_DIR)/removed.txt
+	rm -rf build/trials/route_of_record
+	$(MAKE) --no-print-directory coupling-spef-frc_slice CROSSTALK_BUILD=build/trials/route_of_record \
+	  COUPLING_SLICE_DEF=$(SLICE_BUILD)/7_route.def
+	-$(MAKE) --no-print-directory -k crosstalk-timing-frc_slice-func-SS crosstalk-timing-frc_slice-func-FF \
+	  XTALK_BUILD=build/trials/route_of_record XTALK_SLICE_NETLIST=$(SLICE_BUILD)/7_route.v

@@ -74,7 +74,7 @@ def main():
                     out.write(f"{fields[0]} {fields[1]} {fields[3]}\n")
                     changed += 1
                     continue
-                if current in (target, arguments.net):
+                if current in (target, arguments.net) and arguments.add == 0.0:
                     value = float(fields[3]) * arguments.factor
                     out.write(f"{fields[0]} {fields[1]} {fields[2]} {value:g}\n")
                     changed += 1
