@@ -147,7 +147,7 @@ slice-clock-spacing-trial: $(VIEW_DIR)/removed.txt
 	rm -rf $(TRIAL_BUILD)
 	mkdir -p $(TRIAL_BUILD)/frc_slice
 	$(call layout,flow/frc_slice/clock_spacing_trial.tcl,$(TRIAL_BUILD)/route.log,FLOW_BUILD=$(TRIAL_BUILD) \
-	  TRIAL_START=$(SLICE_BUILD)/6_cts.odb 'TRIAL_SPACING=$(TRIAL_SPACING)' 'TRIAL_CLOCK_NETS=$(TRIAL_CLOCK_NETS)')
+	  TRIAL_START=$(SLICE_BUILD)/6_cts.odb TRIAL_SPACING='$(TRIAL_SPACING)' TRIAL_CLOCK_NETS='$(TRIAL_CLOCK_NETS)')
 	grep -h -e '^clock_spacing_trial' -e 'DRT-9910' -e 'overflow of' $(TRIAL_BUILD)/route.log | head -4
 	mv $(TRIAL_BUILD)/coupling.spef $(TRIAL_BUILD)/frc_slice/coupling.spef
 	-$(MAKE) --no-print-directory -k crosstalk-timing-frc_slice-func-SS crosstalk-timing-frc_slice-func-FF \
