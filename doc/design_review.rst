@@ -418,3 +418,163 @@ patched RTL (sign-off function checks of release 1.1's configuration, 10 of
        not been run on the netlists, so it is not part of release 1.1.
      - ``make eco-mutant-selftest`` (six mutants of the new logic, each
        caught)
+
+
+Release 1.2: crosstalk
+======================
+
+The crosstalk method (Peel-FRC specification, section Crosstalk) was probed
+before the first measurement from the requirements and the method alone, for
+cases in which it reads a net or a path better than it can be (XT-1 to
+XT-12). XT-13 to XT-15 are weaknesses found while the checks were written.
+The covering runs are the self-tests of ``make crosstalk`` and the
+measurement xtalk-1 (runs/ record: crosstalk). "Open" marks a finding whose
+fix no run shows to hold yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - XT-1
+     - A two-net case with 10 fF of coupling and 2 fF to ground, read with a
+       coupling factor of 2 on late paths: some timers take any factor but 0
+       as 1 unless the couplings are kept, so the envelope reads exactly as
+       the plain reading on the setup side.
+     - high
+     - The parasitics are read with the couplings kept, and the timing
+       script compares the wire capacitance of 2,000 nets between the plain
+       reading and the envelope. It fails unless some nets gain late and
+       lose early capacitance.
+     - ``make crosstalk-selftest``: with every coupling grounded the script
+       fails with "the coupling factors took no effect"
+   * - XT-2
+     - The threshold was said to apply to pairs of nets, but the extractor
+       applies it to pairs of wire pieces. A slice M5 net crossed by hundreds
+       of top M6 wires, each crossing a few attofarads, has all of it
+       grounded while the overall share kept stays high.
+     - medium
+     - The extraction applies its threshold of 0.002 fF to each pair of nets
+       summed over all layers. Per net, up to 16% of one net's coupling is
+       still grounded (233 slice nets lose more than 5%), and the summary
+       names the worst net.
+     - runs/ record: crosstalk, extraction summaries of xtalk-1
+   * - XT-3
+     - A glitch check of each level alone never sees a top wire over a slice
+       M5 reset, clock or ``scan_en`` net.
+     - high
+     - The glitch check also runs on the flat extraction, in which such
+       couplings are kept (6,897 fF between top nets and nets inside the
+       slice copies in xtalk-1).
+     - ``make crosstalk-glitch``, flat level at SS and FF
+   * - XT-4
+     - Neither glitch bound is an upper bound once the victim's wire has
+       resistance. A far stub with 1 fF to ground and 2 fF to a 10 ps
+       neighbour behind 1 kohm of wire peaks at about 143 mV where the lumped
+       readings give 44 to 55 mV. A real edge is also steeper at its middle
+       than the linear ramp of the same slew.
+     - medium
+     - Open. The ramp reading adds the net's summed wire resistance to the
+       driver's, which covers the driver end only. The measured misses are
+       far larger than this error, so the bound was not refined.
+     - None
+   * - XT-5
+     - The envelope's factors of 2 and 0 do not bound the Miller effect when
+       the neighbour's edge is faster than the victim's (above 2 against the
+       victim, below 0 with it), for example a short hold path beside a fast
+       clock net.
+     - medium
+     - Open. The factors are the specification's. No SPICE run of a coupled
+       pair has been made to size the excess.
+     - None
+   * - XT-6
+     - Margins cover only the smallest inverter and the flops' data and scan
+       inputs. Stacked inputs (NAND3, NOR3, AOI, OAI), flop clock pins, clock
+       gate enables, memory pins and output ports may have smaller margins.
+     - medium
+     - Open in part. Other cell pins take the least margin of their threshold
+       flavour, and memories, block pins and output ports the least margin
+       of the whole table. The clock gate's enable and stacked inputs are not
+       simulated.
+     - ``make noise-margins`` (24 transfer curves)
+   * - XT-7
+     - The specification checks hold at SS as well as at FF, and coupling
+       moves delays most at SS. A method that judged hold at FF alone would
+       miss an SS hold failure.
+     - high
+     - Hold is judged at SS and FF, setup at SS.
+     - crosstalk timing at SS of each level (xtalk-1)
+   * - XT-8
+     - A victim driven by an input port with no driving cell gets only its
+       wire resistance, and a tie cell has no arcs, so the ramp reading would
+       be near zero.
+     - medium
+     - Every input has the SDC's BUFx4 driving cell. A driver without arcs
+       takes an unbounded resistance, so the ramp reading equals the charge
+       share.
+     - ``make glitch-selftest`` and the report's count of such nets
+   * - XT-9
+     - The flat merge can lose a port net's parasitics silently: a split
+       boundary net, or a copy merged in the wrong orientation.
+     - high
+     - The merge fails on a pin of a copy with no top net, on a missing copy,
+       on a wrong net count and on slice pins that touch no wire of their top
+       net; every loaded driver of the hierarchical netlist must be annotated.
+     - ``make coupling-extract-selftest`` (seven broken inputs, including a
+       copy placed N in place of FN)
+   * - XT-10
+     - Windows taken from the plain reading are narrower than under coupling,
+       a window can wrap past the period, and a net without an arrival could
+       be taken as quiet.
+     - high
+     - Windows are taken under the envelope, which bounds every narrower
+       reading, folded onto the clock's period for both edges, and a net
+       without an arrival, on another clock or on several clocks switches at
+       any time.
+     - ``make crosstalk-selftest`` (a cut window line fails); xtalk-1 windows
+       summaries
+   * - XT-11
+     - Pessimism removal keeps a coupling credit where launch and capture are
+       different edges (half-cycle holds, clock gating checks), and a bound
+       taken over register clock pins misses memory and clock gate clock pins.
+     - low
+     - Every flop of both levels is an SDFH (rising edge), and the memories
+       take the rising edge too, so no half-cycle path exists. The clock
+       gates' checks keep their credit (open). The growth bound reads memory
+       clock pins and the clock gates' CLK pins too.
+     - crosstalk timing reports of xtalk-1 (the top's largest growth at FF
+       is at a memory clock pin)
+   * - XT-12
+     - One typical set of extraction rules stands in for every corner, so
+       coupling and wire resistance at SS and 100 C are not worst.
+     - low
+     - Open. The kit has one set of rules. No guard band is applied.
+     - None
+   * - XT-13
+     - The glitch bound's ramp reading is barely tighter than the charge
+       share on long nets: coupling is 80 to 88% of their capacitance, and
+       the holding resistance times the capacitance is several times the
+       neighbours' edges.
+     - medium
+     - Open. It is a property of the bound, which counts every neighbour as
+       switching at once with its fastest edge and compares the peak with a
+       static margin.
+     - runs/ record: crosstalk (glitch by class)
+   * - XT-14
+     - The margins come from cell netlists whose extracted resistances are
+       merged into single nodes, which reads up to 0.6 mV better than with
+       them at SS. The compiled device model ignores four model parameters.
+     - low
+     - Open. With the resistances kept the flops did not converge at FF.
+     - ``make noise-margins`` log
+   * - XT-15
+     - A listed miss matches its check, level, mode, corner, reading, side
+       and class, not its slack, so a miss that grows is still taken.
+     - low
+     - Open. The record of each measurement gives the figures.
+     - ``make crosstalk-selftest`` (an unlisted miss fails, a listed miss
+       that passes fails as stale)

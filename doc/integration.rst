@@ -611,6 +611,30 @@ databases and gave every figure of the table again (runs/ record: Release
      - top-signoff-3
 
 
+Crosstalk at the boundary
+=========================
+
+The block's crosstalk was measured on release 1.1's layouts (runs/ record:
+crosstalk) and misses the specification's limits, so no crosstalk margin can
+be handed to the chip. The hand-off views did not change: they are release
+1.1's, timed on the sign-off extraction with each coupling grounded once.
+The flat measurement merged the slices into the top and kept 6,897 fF of
+coupling between the top's wires and the slices' (neither level alone sees
+it), and the long port wires over the slices are among the worst victims in
+both delay and glitch. The chip should therefore keep these on the port
+paths until a release meets the limits:
+
+- No chip wire over the block below M8. The top routes on M1 to M7 and its
+  power grid takes M8 and M9.
+- Every input driven at least as strongly as a BUFx4 and settled 500 ps
+  (export), 610 ps (L2) and 445 ps (depth-return bus) into the cycle, as the
+  SDC assumes. The glitch check reads an input's holding resistance from
+  that driver, and a weaker one raises every port net's peak.
+- No credit taken from the views' port timing for crosstalk. Flat, the
+  export, L2 and depth-return inputs miss hold by up to 259 ps at SS and
+  120 ps at FF under the windows reading, against +4.8 ps in sign-off.
+
+
 Open items
 ==========
 
@@ -624,8 +648,9 @@ sign-off status.
 - The top's margins are thin: +19.2 ps of setup at SS and +4.8 ps of hold
   at FF in sign-off. The worst setup paths are inputs whose hold cells the
   0 ps least input delays require.
-- Crosstalk is checked by no check of the project or of sign-off, and the
-  router's coupling cures are off.
+- Crosstalk misses its limits by far at both levels and flat (run xtalk-1;
+  see Crosstalk at the boundary). The hand-off views carry no crosstalk
+  figure.
 - The memories have no layout and typical-only timing (see Memories).
 - The top's DRC judged a sample of windows: the 336 of 1,677 that the
   sign-off command drew in top-signoff-3, and 336 in each of two runs with

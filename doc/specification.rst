@@ -618,6 +618,103 @@ uncertainty. The wire figures use the router's layer values (M7 about
 Every macro input needs about 50 ps of hold (55 ps with the derate) at the
 fast corner, with the 8 ps hold uncertainty.
 
+Crosstalk
+---------
+
+A wire couples to its neighbours, and the sign-off extraction grounds every
+coupling once. Neither the delay that a switching neighbour adds or takes
+away nor the bump that it puts on a quiet wire is counted there. The longest
+parallel runs are the 2,048 export bits on M7 and M6 over the north slices,
+the L2 link over the south slices and the depth-return bus along the spine.
+We measure crosstalk on the final layouts of the slice alone, the top alone
+and the whole block flat, in both modes, with the sign-off derates and
+uncertainties.
+
+Extraction keeps the coupling between two nets, summed over all layers, as a
+coupling when it is at least 0.002 fF, and grounds it below. This keeps
+99.44% of the slice's coupling capacitance, 99.84% of the top's and 99.65% of
+the flat block's. The extractor's default keeps only couplings between wires
+of one layer, over 0.1 fF, which is about half of it. A slice alone has
+nothing above M5, and the top alone sees the slices only as their abstract,
+so a top wire over a slice couples to none of the slice's wires there. The
+flat reading therefore merges the four slice layouts into the top's at their
+places and orientations and extracts the whole as one layout. The kit has one
+set of extraction rules, so one extraction serves both corners.
+
+Delay
+~~~~~
+
+- Envelope. Setup and hold are timed with every coupling counted twice on
+  late paths and not at all on early paths, clock paths included. A launch
+  clock path is late for setup and early for hold, and a capture clock path
+  the other way round. Setup is judged at SS, hold at SS and FF.
+- Pessimism removal stays on, as in sign-off. On the common clock path it
+  credits the late less the early arrival, which under the envelope includes
+  a coupling share. For hold, launch and capture are one clock edge, so the
+  credit stands. For setup the edges are a cycle apart and the neighbours
+  can differ, so each endpoint gives back the growth of its capturing clock
+  pin's spread from the plain reading to the envelope. A pin's spread only
+  grows down the tree, so this bounds the share at any branch point above it.
+- Windows. Where the envelope fails, a coupling keeps its factor of two or
+  zero only where the switching windows of its two nets overlap, and is
+  grounded once elsewhere. A net's window runs from its earliest arrival to
+  its latest arrival plus its slew, both taken under the envelope, for each
+  edge, folded onto one clock period. A clock net has a window for each of its
+  edges. A net on another clock or on several clocks, an asynchronous input, a
+  scan control and any net without an arrival can switch at any time.
+- Every figure names its reading: plain (couplings grounded once, as
+  sign-off counts them), envelope or windows.
+
+Glitch
+~~~~~~
+
+Every driven net is a victim, clock nets, resets and ``scan_en`` included,
+quiet low and quiet high in turn, with every neighbour switching against it at
+once.
+
+- Charge share: the peak is VDD times the coupling of the switching
+  neighbours over the net's total capacitance. It is reported only.
+- Ramp: each neighbour adds VDD (R Cc / tr) (1 - exp(-tr / (R Ct))), where R
+  is the holding resistance of the victim's driver plus the net's summed wire
+  resistance, Cc the coupling, Ct the net's total capacitance and tr the
+  neighbour's fastest full edge. R is the steepest slope of the driver's fall
+  (quiet low) or rise (quiet high) delay against load at the smallest input
+  slew, over ln 2. tr is the neighbour's driver transition at the smallest
+  input slew and its own grounded load, over the library's slew span. An
+  input port is driven by the SDC's driving cell. The ramp reading is judged.
+- Noise margin. The unity-gain points of the input transfer curve are
+  simulated from the kit's transistor models at SS (0.63 V, 100 C) and FF
+  (0.77 V, 0 C) for INVxp67, the smallest inverter of the approved view, and
+  for the data and scan inputs of SDFHx1, the register of both final
+  netlists, in each threshold flavour. The input's node is the first one
+  that regenerates, with the clock holding the master latch open. The low
+  margin is the lower point and the high margin VDD less the upper one. A pin
+  with a row of its own takes that row, another cell pin the least margin of
+  its flavour, and a memory, block pin or output port the least of the table:
+  221.2 mV low and 244.5 mV high at SS, 268.5 mV and 285.7 mV at FF (run
+  xtalk-1).
+
+Limits
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Limit
+   * - Setup at SS, windows reading, both modes, each level alone and flat
+     - slack of 0 or more
+   * - Hold at SS and FF, windows reading, both modes, each level alone and
+       flat
+     - slack of 0 or more
+   * - Glitch at SS and FF, ramp reading, every driven net, each level alone
+       and flat
+     - peak below the least margin of the pins that the net feeds
+
+Release 1.1's layouts miss all three by far (runs/ record: crosstalk), and
+the misses are listed with the checks until a layout meets them.
+
 Power and IR drop
 -----------------
 

@@ -53,6 +53,8 @@ top-signoff-11c     peel_frc    1d5fdce                  sign-off     +20.5     
 release-1.1-b       both        1d5fdce                  clean make   --        --        --         --           --       --            eco_1_1
 release-1.1-c       both        efaf992                  clean make   --        --        --         --           --       --            eco_1_1
 release-1.1         both        1fd0ca4                  clean make   +20.5     0         +4.8       --           0        8,791         eco_1_1
+xtalk-1             both        ce423e7                  crosstalk    -620.4    --        -120.1     --           --       --            crosstalk
+trial-spacing       frc_slice   09d09b6                  route stage  -432.5    --        -40.1      598          1        --            crosstalk
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
@@ -89,6 +91,12 @@ set after the slice's sign-off passed, -c was stopped during the top's sign-off.
 ``make signoff`` from a clean checkout of commit 1fd0ca4, run to its end on the replacing machine,
 with the lock and the record compared; its timing here is its top sign-off's, equal to
 top-signoff-11c's.
+
+Crosstalk (``runs/crosstalk.rst``): xtalk-1 is ``make crosstalk`` on release 1.1's layouts, whose
+figures here are the flat block's under the windows reading (setup at SS, hold at FF), not the
+sign-off reading. Trial-spacing is ``make slice-clock-spacing-trial``, the slice's route stage with
+its clock trunk at three times the spacing; its timing is the slice's windows reading at its route
+stage, and its DRC the router's violations left.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
 main figures of each level's recorded run, which the record check compares with every later run.
