@@ -115,9 +115,9 @@ test`; a plain `make test` runs the same steps one after another and takes about
   self-test, the top-level testbench, coverage and mutants of the slice, of release 1.0's top and
   of release 1.1's top, release 1.1's unit bench and its mutant self-test, the slice's flow through
   placement with its stage gate, floorplan check and equivalence check, and the early sign-off of
-  the slice and both tops. A clean-checkout run of `.ci/run` on commit 1fd0ca4, with an empty HOME
-  and only `PATH` in its environment, passed in 11 min 32 s on an otherwise idle machine (13 min
-  33 s on efaf992 while two sign-off runs shared the machine; 14 min 29 s on 1e9d832; 11 min 26 s
+  the slice and both tops. A clean-checkout run of `.ci/run` on commit baf1875, with an empty HOME
+  and only `PATH` in its environment, passed in 12 min 26 s on an otherwise idle machine (11 min
+  32 s on 1fd0ca4, 13 min 33 s on efaf992 while two sign-off runs shared the machine; 14 min 29 s on 1e9d832; 11 min 26 s
   on 38ab6c9 before release 1.1's checks).
 - `make signoff` builds the slice and release 1.0's top from the frozen RTL to GDS, then release
   1.1's top as the ECO on it (patch, placement, route, repair, fill, GDS), and their hand-off views
