@@ -127,7 +127,14 @@ Attempts
   hold +3.3 ps. Shielding the clocks alone would not close setup, whose remaining misses lie on the
   data paths.
 
-No attempt was made on the top or on the export, L2 and depth-return classes. The top's failures
+- Estimate, not a layout, at the top alone: with every clock net's coupling grounded the same way,
+  the windows reading still misses setup at SS by 274.1 ps in the own logic (139 endpoints), 108.5
+  ps on export inputs (444) and 114.9 ps on L2 inputs (280), and hold by 65.0 ps at SS and 34.1 ps
+  at FF on L2 inputs and 30.3 ps at FF on export inputs (2,336 endpoints). The estimates come from
+  ``scripts/coupling_windows.py --shield-clocks`` on the windows file of each run and the timing
+  script on the result.
+
+No layout attempt was made on the top or on the export, L2 and depth-return classes. The top's failures
 come from the same two sources, coupled clock nets on both sides of every check and coupled data
 wires, and the long port wires over the slices add up to 275 ps of hold at SS.
 
