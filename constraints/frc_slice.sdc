@@ -33,9 +33,14 @@ if {$mode eq "shift"} {
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The memories have a typical view only, so their cells take 10% either way.
+# The memories have a typical view only, so they take 10% in the pessimistic direction: their clock to
+# output 10% shorter on early paths and 10% longer on late ones, and their setup and hold checks both
+# 10% larger (-cell_delay scales only the arcs, -cell_check only the checks; the hold check's derate is
+# the early one).
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x256}]
 
 # PORT ELECTRICAL
 # Timing views are written with SDC_NO_DRIVERS set, because the driver's delay would enter every arc.
@@ -64,8 +69,10 @@ if {$mode eq "func"} {
   # Hold budgets at FF. Every functional input leaves a scan flop of the top, whose clock to Q is at least
   # 24 ps there (SDFHx1 in SLVT at 1.4 fF, with the early derate). The top's tree is balanced to this slice's
   # insertion delay, and its launching flops may be clocked up to 15 ps before the mean arrival here, so a
-  # register's output arrives no earlier than 9 ps; 8 is used. The quad also passes the two gate levels of
-  # the pool's 6:1 select, at least 10 ps: 18 ps. Test inputs come from the top's ports and keep 0.
+  # register's output arrives no earlier than 9 ps; 8 is used. The quad's data also pass the two gate
+  # levels of the pool's 6:1 select, at least 10 ps: 18 ps. q_valid is the pool's own valid register,
+  # with no gate after it, so it takes the register's 8 ps. Test inputs come from the top's ports and
+  # keep 0.
   set register_hold 8
   set quad_hold 18
 
@@ -74,7 +81,8 @@ if {$mode eq "func"} {
   # The slice keeps 515 ps for the accept enable over the 1,073 bits of its quad register.
   set quad_in [get_ports {q_valid q_data[*] q_tile[*] q_quad[*] q_mask[*]}]
   set_input_delay {*}$outside -max 560 $quad_in
-  set_input_delay {*}$outside -min $quad_hold $quad_in
+  set_input_delay {*}$outside -min $quad_hold [get_ports {q_data[*] q_tile[*] q_quad[*] q_mask[*]}]
+  set_input_delay {*}$outside -min $register_hold [get_ports q_valid]
   # q_ready is a register here; the top needs 220 um, the arbiter and the pool update (about 390 ps).
   set_output_delay {*}$outside -max 700 [get_ports q_ready]
   set_output_delay {*}$outside -min 0 [get_ports q_ready]

@@ -36,9 +36,14 @@ if {$mode eq "shift"} {
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The tile-state memories have a typical view only, so their cells take 10% either way.
+# The tile-state memories have a typical view only, so they take 10% in the pessimistic direction:
+# their clock to output 10% shorter on early paths and 10% longer on late ones, and their setup and
+# hold checks both 10% larger (-cell_delay scales only the arcs, -cell_check only the checks; the hold
+# check's derate is the early one).
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
 
 # PORT ELECTRICAL
 if {![info exists ::env(SDC_NO_DRIVERS)] || !$::env(SDC_NO_DRIVERS)} {

@@ -44,7 +44,13 @@ model = ["models/fakeram7_64x256.v"]
 
 # SLICE PORT BUDGETS
 # Derived in the slice constraints from the spine paths of the top. The least input delays are the
-# earliest arrivals from the top's launching flops at the fast corner.
+# earliest arrivals from the top's launching flops at the fast corner. q_valid leaves the pool's valid
+# register with no gate after it, so it takes the register's 8 ps ahead of the quad's 18 ps.
+[[timing.port]]
+name = "q_valid"
+modes = ["func"]
+input_ns = [0.008, 0.56]
+
 [[timing.port]]
 name = "q_*"
 modes = ["func"]
