@@ -354,8 +354,9 @@ patched RTL (sign-off function checks of release 1.1's configuration, 10 of
      - "Idle" was not defined. A FILL held by L2 for 2,000 cycles returns
        after a clear and a read of 0, and the quad then expands pixels.
      - medium
-     - Idle is defined at the ports: pool empty, ``l2_req_valid`` low, every
-       FILL answered, FLUSH reading 0 and no beat moved for 64 cycles.
+     - Idle is defined by what the ports and registers show: the block is
+       idle from the end of a flush that was written after the last quad was
+       taken (a FLUSH read returns 0) until the next quad is taken.
      - ``test=counter_clear`` (reads after each clear taken at idle match
        the reference model exactly)
    * - CC-3

@@ -166,8 +166,7 @@ Ports of peel_frc
      - out
      - 512
      - clk
-     - ``dep_in_data`` delayed by exactly 3 cycles. Defined only with
-       ``dep_out_valid``.
+     - ``dep_in_data`` delayed by exactly 3 cycles.
    * - ``apb_paddr``
      - in
      - 12
@@ -187,7 +186,8 @@ Ports of peel_frc
      - out
      - 32
      - pclk
-     - Read data. Zero except when a read completes without error.
+     - Read data. Zero except when a read completes without error, and in the
+       cycle after A2 of an APB reset (see Reset at the ports).
    * - ``apb_pready``
      - out
      - 1
@@ -666,7 +666,8 @@ synchronizer, so it follows the core by up to 3 ``pclk`` cycles.
    * - Access
      - Response
    * - Read or write of CTRL, read of STATUS
-     - ``apb_pready`` in the first access-phase cycle, no error.
+     - ``apb_pready`` in the first access-phase cycle, no error, except right
+       after an APB reset (see Reset at the ports).
    * - Write to STATUS or a counter. Any access to an address above 0x02C or
        with ``paddr[1:0]`` not zero.
      - ``apb_pready`` in the first access-phase cycle with
@@ -681,8 +682,9 @@ synchronizer, so it follows the core by up to 3 ``pclk`` cycles.
        ``apb_pslverr``. No handshake starts and the access has no effect.
    * - Core-side register when the core becomes not ready while the
        handshake waits
-     - ``apb_pready`` with ``apb_pslverr``. Whatever the access did is undone
-       by the core reset that caused it.
+     - ``apb_pready``, with ``apb_pslverr`` unless the core took the access
+       before its reset. Whatever the access did is undone by the core reset
+       that caused it.
 
 A handshake starts only after the acknowledge of the previous one has
 returned low, so no access is ever carried out twice. A counter read returns
@@ -690,9 +692,11 @@ the count at the core cycle in which the core takes the request. Events reach
 the counters 2 cycles after the slice signals them: an event signalled in
 cycle E is added at the rising edge that ends cycle E + 2 and is seen by a
 read taken in cycle E + 3 or later. A read is therefore exact only while the
-block is idle. The block is idle when the pool is empty, ``l2_req_valid``
-is low, every FILL and FILL_SPILL has been answered, FLUSH reads 0 and no
-quad or beat has moved on any link for 64 core cycles. When the block is idle, and the last clear or core
+block is idle. The block is idle from the end of a flush that was written
+after the last quad was taken (a FLUSH read returns 0) until the next quad is
+taken. Quiet ports do not show it: a slice can still hold a quad while work
+inside it (a miss on a cleared tile, an eviction by the spill reserve) moves
+nothing on the ports for hundreds of cycles. When the block is idle, and the last clear or core
 reset was also taken while it was idle, QUADS equals HITS plus MISSES, and
 MISSES equals FILLS.
 
@@ -811,13 +815,14 @@ reset pulse lasts at least 3 cycles of its clock, with the clock running.
      - APB reset
      - After the APB reset
    * - ``apb_*``
-     - ``apb_pready`` is low from the cycle after A2. An access in progress is
-       abandoned without a response.
+     - ``apb_pready`` is low from the cycle after A2. An access that has not
+       completed by the cycle after A1 is abandoned without a response.
      - CTRL is 0x000000F1. An access whose setup phase is in the first cycle
-       after ``presetn`` rises is served.
+       after ``presetn`` rises is served within 16 ``pclk`` cycles, with wait
+       states for CTRL and STATUS too.
    * - Core ports
      - Unaffected, except that the enables follow CTRL's reset value within
-       3 ``clk`` cycles.
+       3 ``clk`` cycles of A3.
      - Unaffected.
 
 
@@ -864,7 +869,8 @@ Where requests meet
        write has completed takes the new color. The testbench writes
        CLEAR_COLOR only while no fill is in progress.
    * - A CTRL write during traffic
-     - The enables reach the core within 3 ``clk`` cycles. Quads that arrive
+     - The enables reach the core within 3 ``clk`` cycles of the ``pclk`` edge
+       that ends the write's setup phase. Quads that arrive
        meanwhile may be taken under the old or the new setting. A quad for a
        disabled slice waits in the pool, and a link stops once its three
        entries hold such quads.

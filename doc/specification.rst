@@ -1112,11 +1112,12 @@ Core reset alone
 
 APB reset alone
   CTRL returns to its reset value, so the block and all slices are enabled.
-  An APB access in progress is abandoned. A core-side access that the core had
-  already taken is carried out once and its read data is lost. The next access
-  waits until the previous handshake has finished on the core side. The core
-  keeps working, and counters, clear color, tiles and any flush in progress are
-  kept.
+  An APB access that has not completed by the cycle after the first pclk edge
+  with presetn low is abandoned without a response. A core-side access that the
+  core had already taken is carried out once and its read data is lost. The
+  next access waits until the previous handshake has finished on the core
+  side. The core keeps working, and counters, clear color, tiles and any flush
+  in progress are kept.
 
 
 Throughput
