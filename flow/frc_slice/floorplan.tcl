@@ -101,7 +101,11 @@ set channels [lmap count $column_pins {
 # The width is the macro row with its channels; the logic strip under the row takes the rest of the
 # area, and with it every horizontal wire of the logic.
 set core_width [snap_up [expr {$macro_row_width + [tcl::mathop::+ {*}$channels]}] $grid_x]
-set core_height [expr {round($core_target / $core_width / $grid_y) * $grid_y}]
+# The height is rounded up to the grid, so that the start never exceeds 52% and a few um2 of change
+# in the synthesized cells cannot take a 2.16 um row off the strip (one row less left 2,063 router
+# violations under the macro row, where every wire of the strip turns north into the channels). The
+# top's floorplan is built around this outline.
+set core_height [snap_up [expr {$core_target / $core_width}] $grid_y]
 set strip_min 43.2
 if {$core_height < $macro_row_height + $strip_min} {
   error "floorplan: the strip under the macro row is [expr {$core_height - $macro_row_height}] um"
