@@ -128,3 +128,38 @@ timing-selftest: $(VIEW_DIR)/removed.txt
 	$(call timing_expect_failure,scripts/clock_report.tcl,$(TIMING_SELFTEST)/clock_launch.log,\
 	  FAIL u_slice0 mean after its earliest top launcher,with a launch bound of -100 ps,\
 	  $(call timing_inputs,SS) TIMING_LEVEL=peel_frc TIMING_LAUNCH_BOUND=-100 TIMING_REPORT=$(TIMING_SELFTEST)/clock_launch.rpt)
+
+# MEMORY CHECKS
+# The memories' setup and hold requirements as timed, with their worst slacks, and the slice's hold
+# from q_valid and the other quad inputs: one hand-off session for each level, mode and corner on the
+# final products as they stand, read anew at every call (scripts/memory_timing.tcl).
+# MEMORY_SDC_frc_slice and MEMORY_SDC_peel_frc name other constraints for a comparison, and
+# MEMORY_BUILD keeps such a reading apart.
+MEMORY_BUILD ?= $(TIMING_BUILD)/memory
+MEMORY_SDC_frc_slice ?= constraints/frc_slice.sdc
+MEMORY_SDC_peel_frc ?= constraints/peel_frc.sdc
+MEMORY_REPORTS := $(foreach level,frc_slice peel_frc,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(MEMORY_BUILD)/$(level)_$(mode)_$(corner).rpt)))
+
+.PHONY: memory-timing
+memory-timing: $(MEMORY_REPORTS)
+	cat $(MEMORY_BUILD)/*.summary
+
+# $(call memory_timing,LEVEL,MODE,CORNER,NETLIST,SPEF,BLOCK_LEFS,BLOCK_LIBS)
+define memory_timing
+	mkdir -p $(@D)
+	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_NETLIST=$(strip $(4)) HANDOFF_SPEF=$(strip $(5)) \
+	HANDOFF_BLOCK_LEFS="$(strip $(6))" HANDOFF_BLOCK_LIBS="$(strip $(7))" HANDOFF_VIEW=$(VIEW_DIR) HANDOFF_SDC=$(MEMORY_SDC_$(1)) \
+	HANDOFF_REPORT=$@ $(HANDOFF_STA) -no_init -no_splash -threads 1 -exit scripts/memory_timing.tcl \
+	  > $(@:.rpt=.log) 2>&1 || { grep -v 'STA-1212' $(@:.rpt=.log) | tail -20; rm -f $@; exit 1; }
+	grep -h '^memory_timing: $(1) ' $(@:.rpt=.log) > $(@:.rpt=.summary)
+endef
+
+$(MEMORY_BUILD)/frc_slice_%.rpt: scripts/memory_timing.tcl scripts/sta_session.tcl FORCE
+	$(call memory_timing,frc_slice,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(SLICE_BUILD)/final.v,\
+	  $(SLICE_BUILD)/spef/frc_slice_$(word 2,$(subst _, ,$*)).spef)
+
+$(MEMORY_BUILD)/peel_frc_%.rpt: scripts/memory_timing.tcl scripts/sta_session.tcl FORCE
+	$(call memory_timing,peel_frc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(TOP_FINAL)/final.v,\
+	  $(TOP_FINAL)/spef/peel_frc_$(word 2,$(subst _, ,$*)).spef,$(TOP_SLICE_VIEW)/frc_slice.lef,\
+	  $(TOP_SLICE_VIEW)/frc_slice_$(word 2,$(subst _, ,$*)).lib)
