@@ -22,7 +22,27 @@ global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair.rpt -allow_congestion
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports/7_route_drc.rpt
+# The router's stop rule can leave a few knots, and it says when a further call from the same wires
+# may close them: up to two more calls are made while its marker file lists violations. A call that
+# leaves none writes the file empty; a missing file stops the stage.
+proc route_violations {file} {
+  if {![file exists $file]} {
+    error "route: the router wrote no marker file $file"
+  }
+  set chan [open $file]
+  set count [regexp -all -line {^violation type:} [read $chan]]
+  close $chan
+  return $count
+}
+set drc_report $reports/7_route_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $drc_report
+for {set call 2} {$call <= 3 && [set left [route_violations $drc_report]] > 0} {incr call} {
+  puts "route: $left violations left, detailed routing call $call from the same wires"
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $drc_report
+}
+if {[route_violations $drc_report] > 0} {
+  puts "route: [route_violations $drc_report] violations left after three calls"
+}
 # Each threshold has fillers of its own implant, so all three are offered.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
