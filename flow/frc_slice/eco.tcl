@@ -244,8 +244,27 @@ dict for {name net} $touched {
 puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets to route again"
 
 # ROUTE
+# As in the route stage, up to two more detailed routing calls from the same wires while the
+# router's marker file lists violations.
+proc route_violations {file} {
+  if {![file exists $file]} {
+    error "eco: the router wrote no marker file $file"
+  }
+  set chan [open $file]
+  set count [regexp -all -line {^violation type:} [read $chan]]
+  close $chan
+  return $count
+}
 global_route -end_incremental -congestion_report_file $reports/8_eco_congestion.rpt -allow_congestion
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $reports/8_eco_drc.rpt
+set drc_report $reports/8_eco_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $drc_report
+for {set call 2} {$call <= 3 && [set left [route_violations $drc_report]] > 0} {incr call} {
+  puts "eco: $left violations left, detailed routing call $call from the same wires"
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $drc_report
+}
+if {[route_violations $drc_report] > 0} {
+  puts "eco: [route_violations $drc_report] violations left after three calls"
+}
 filler_placement $fillers
 global_connect
 check_placement
