@@ -11,6 +11,13 @@ TOP_FINAL ?= $(ECO_BUILD)
 TOP_NAME = $(if $(filter $(TOP_LAYOUT),$(TOP_FINAL)),peel_frc,peel_frc_eco)
 TOP_SIGNOFF_DIR = build/signoff/$(TOP_NAME)
 
+# CONSTRAINTS OF THE LAYOUTS
+# The layout flows (synthesis, every layout stage, the slice's views for the top's flows and the
+# top's port hold picks) read the constraints that the layouts of record were built with, in
+# constraints/built; sign-off, the hand-off set with its views, and the checks read constraints/.
+# Every layout stage reads FLOW_SDC_DIR; a rule that times for judging sets it to constraints.
+export FLOW_SDC_DIR := constraints/built
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/top.mk
@@ -91,9 +98,9 @@ early-peel_frc_eco: $(ECO_NETLIST) $(VIEW_DIR)/removed.txt
 # PLACED-STAGE GATE
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 # placement, and a supply pin or net that is not connected.
-check-stage-frc_slice: $(SLICE_BUILD)/5_place.odb flow/common/check_stage.tcl
+check-stage-frc_slice: $(SLICE_BUILD)/5_place.odb flow/common/check_stage.tcl constraints/frc_slice.sdc
 	$(call layout,flow/common/check_stage.tcl,$(SLICE_BUILD)/logs/check_stage.log,\
-	  CHECK_DESIGN=frc_slice CHECK_DB=$(SLICE_BUILD)/5_place.odb)
+	  CHECK_DESIGN=frc_slice CHECK_DB=$(SLICE_BUILD)/5_place.odb FLOW_SDC_DIR=constraints)
 	@if grep -h 'not found' $(SLICE_BUILD)/logs/check_stage.log; then \
 	  echo "check_stage: a constraint matches nothing"; exit 1; fi
 	grep -h '^FAIL\|^check_stage' $(SLICE_BUILD)/logs/check_stage.log

@@ -80,7 +80,7 @@ check-ir-peel_frc: $(VIEW_DIR)/removed.txt
 	python3 scripts/checks/top_ir_inputs.py $(CHECK_TOP_POWER) $(CHECK_SLICE_REPORT) signoff/peel_frc.limits.toml \
 	  $(CHECK_TOP_BUMPS) $(CHECK_BUILD)/ir_peel_frc
 	$(call layout,scripts/checks/top_ir.tcl,$(CHECK_BUILD)/ir_peel_frc.log,\
-	  FLOW_BUILD=$(TOP_FINAL) FLOW_VIEW=$(VIEW_DIR) SLICE_VIEW=$(TOP_SLICE_VIEW) CHECK_DB=$(CHECK_TOP_ODB) \
+	  FLOW_BUILD=$(TOP_FINAL) FLOW_VIEW=$(VIEW_DIR) SLICE_VIEW=$(TOP_SLICE_VIEW) FLOW_SDC_DIR=constraints CHECK_DB=$(CHECK_TOP_ODB) \
 	  CHECK_INPUTS=$(CHECK_BUILD)/ir_peel_frc CHECK_LIMIT=$(CHECK_TOP_IR_LIMIT) timeout $(CHECK_TIMEOUT))
 	grep -h '^ok\|^FAIL\|^info\|^top_ir' $(CHECK_BUILD)/ir_peel_frc.log
 

@@ -27,9 +27,9 @@ ECO_NETLIST := $(ECO_BUILD)/synth/synth.v
 synth-peel_frc_eco: $(ECO_NETLIST)
 
 $(eval $(call content_stamp,$(ECO_BUILD)/stamps/synth.sha,\
-  $(ECO_SRC)/applied.txt constraints/peel_frc.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt))
+  $(ECO_SRC)/applied.txt $(FLOW_SDC_DIR)/peel_frc.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt))
 $(ECO_NETLIST): $(ECO_BUILD)/stamps/synth.sha
-	$(call synthesize,peel_frc,$(@D),constraints/peel_frc.sdc,$(ECO_RTL_SOURCES),frc_slice)
+	$(call synthesize,peel_frc,$(@D),$(FLOW_SDC_DIR)/peel_frc.sdc,$(ECO_RTL_SOURCES),frc_slice)
 
 .PHONY: eco-src synth-peel_frc_eco
 
@@ -41,11 +41,11 @@ ECO_PATCH := $(ECO_BUILD)/patch/patch.txt
 eco-patch-peel_frc: $(ECO_PATCH)
 
 $(eval $(call content_stamp,$(ECO_BUILD)/stamps/patch.sha,\
-  $(TOP_LAYOUT)/final.v $(ECO_NETLIST) scripts/eco_patch.py $(VIEW_DIR)/removed.txt $(TOP_SLICE_VIEW)/frc_slice_SS.lib))
+  $(TOP_LAYOUT)/final.v $(ECO_NETLIST) scripts/eco_patch.py $(VIEW_DIR)/removed.txt $(TOP_LAYOUT_SLICE_VIEW)/frc_slice_SS.lib))
 $(ECO_PATCH): $(ECO_BUILD)/stamps/patch.sha
 	mkdir -p $(@D)
 	python3 scripts/eco_patch.py --start $(TOP_LAYOUT)/final.v --new $(ECO_NETLIST) \
-	  --lib-list $(VIEW_DIR)/libs_SS.txt --lib $(TOP_SLICE_VIEW)/frc_slice_SS.lib --prove u_apb_regs. --prove u_core_regs. \
+	  --lib-list $(VIEW_DIR)/libs_SS.txt --lib $(TOP_LAYOUT_SLICE_VIEW)/frc_slice_SS.lib --prove u_apb_regs. --prove u_core_regs. \
 	  --out $@ --report $(@D)/patch.rpt > $(@D)/patch.log 2>&1 || { tail -20 $(@D)/patch.log; exit 1; }
 	head -1 $(@D)/patch.rpt
 

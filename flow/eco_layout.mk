@@ -14,7 +14,7 @@ $(ECO_BUILD)/%: LAYOUT_THREADS = $(ECO_LAYOUT_THREADS)
 ECO_SETUP_TARGET ?= 20
 ECO_HOLD_TARGET ?= 6
 
-ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_VIEW=$(VIEW_DIR) SLICE_VIEW=$(TOP_SLICE_VIEW) \
+ECO_ENV = FLOW_BUILD=$(ECO_BUILD) FLOW_VIEW=$(VIEW_DIR) SLICE_VIEW=$(TOP_LAYOUT_SLICE_VIEW) \
           ECO_SETUP_TARGET=$(ECO_SETUP_TARGET) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET)
 ECO_COMMON := flow/eco/common.tcl $(TOP_ROUTE_COMMON)
 ECO_CHANGES := $(foreach stage,eco_place eco_repair_func eco_repair,$(ECO_BUILD)/$(stage)_changes.txt)
@@ -103,8 +103,11 @@ $(ECO_BUILD)/reports/timing_final_%.rpt: $(ECO_BUILD)/final.gds flow/eco/timing.
 # Release 1.0's view script on the final database, one corner a session.
 views-peel_frc_eco: $(foreach corner,SS TT FF,$(ECO_BUILD)/views/peel_frc_$(corner).lib) $(ECO_BUILD)/views/peel_frc.lef
 
-$(ECO_BUILD)/views/peel_frc_%.lib: $(ECO_BUILD)/final.gds flow/peel_frc/views.tcl $(TOP_ROUTE_COMMON)
-	$(call layout,flow/peel_frc/views.tcl,$(ECO_BUILD)/logs/views_$*.log,$(ECO_ENV) VIEW_CORNER=$*)
+# The views are timed with the sign-off constraints and the slice's hand-off views.
+$(ECO_BUILD)/views/peel_frc_%.lib: $(ECO_BUILD)/final.gds flow/peel_frc/views.tcl $(TOP_ROUTE_COMMON) \
+  constraints/peel_frc.sdc $(TOP_SLICE_VIEW)/frc_slice.lef $(TOP_SLICE_VIEW)/frc_slice_%.lib
+	$(call layout,flow/peel_frc/views.tcl,$(ECO_BUILD)/logs/views_$*.log,\
+	  $(ECO_ENV) SLICE_VIEW=$(TOP_SLICE_VIEW) FLOW_SDC_DIR=constraints VIEW_CORNER=$*)
 
 $(ECO_BUILD)/views/peel_frc.lef: $(ECO_BUILD)/views/peel_frc_SS.lib ;
 

@@ -51,21 +51,21 @@ synth-frc_slice: $(SLICE_NETLIST)
 synth-peel_frc: $(TOP_NETLIST)
 
 $(eval $(call content_stamp,$(SLICE_BUILD)/stamps/synth$(SYNTH_TAG).sha,\
-  $(RTL_SOURCES) constraints/frc_slice.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt))
+  $(RTL_SOURCES) $(FLOW_SDC_DIR)/frc_slice.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt))
 $(SLICE_NETLIST): $(SLICE_BUILD)/stamps/synth$(SYNTH_TAG).sha
-	$(call synthesize,frc_slice,$(@D),constraints/frc_slice.sdc,$(RTL_SOURCES),none)
+	$(call synthesize,frc_slice,$(@D),$(FLOW_SDC_DIR)/frc_slice.sdc,$(RTL_SOURCES),none)
 
 # The slice is a hardened block at the top, so the top is built with it as a black box.
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/synth$(SYNTH_TAG).sha,\
-  $(RTL_SOURCES) constraints/peel_frc.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt))
+  $(RTL_SOURCES) $(FLOW_SDC_DIR)/peel_frc.sdc tools/synth.tcl $(VIEW_DIR)/removed.txt))
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth$(SYNTH_TAG).sha
-	$(call synthesize,peel_frc,$(@D),constraints/peel_frc.sdc,$(RTL_SOURCES),frc_slice)
+	$(call synthesize,peel_frc,$(@D),$(FLOW_SDC_DIR)/peel_frc.sdc,$(RTL_SOURCES),frc_slice)
 
 # SLICE LAYOUT
 # Each stage reads the database of the one before and writes its own, so make restarts from the
 # first stage whose inputs changed.
 SLICE_COMMON := flow/common/read_view.tcl flow/common/rc.tcl flow/common/load_stage.tcl \
-                flow/frc_slice/setup.tcl constraints/frc_slice.sdc $(VIEW_DIR)/removed.txt
+                flow/frc_slice/setup.tcl $(FLOW_SDC_DIR)/frc_slice.sdc $(VIEW_DIR)/removed.txt
 
 $(SLICE_BUILD)/%: export FLOW_BUILD = $(SLICE_BUILD)
 $(SLICE_BUILD)/%: export FLOW_VIEW = $(VIEW_DIR)
@@ -140,11 +140,22 @@ $(SLICE_BUILD)/final.gds: $(SLICE_BUILD)/final.def scripts/stream_gds.py
 	$(call stream_gds,$<,frc_slice,$(SLICE_BUILD)/logs/9_gds.log)
 
 # VIEWS
-# Abstract and one Liberty view per corner, each corner in a session of its own.
-$(SLICE_BUILD)/views/frc_slice_%.lib: $(SLICE_BUILD)/final.odb flow/frc_slice/views.tcl $(SLICE_COMMON)
-	$(call layout,flow/frc_slice/views.tcl,$(SLICE_BUILD)/logs/10_views_$*.log,VIEW_CORNER=$*)
+# Abstract and one Liberty view per corner, each corner in a session of its own. The views in
+# views/ are timed with the sign-off constraints: the hand-off set, the top's views and the checks
+# read them. Those in views_built/ are timed with the constraints of the layouts, for the top's
+# layout flows (see Constraints of the layouts in the Makefile).
+$(SLICE_BUILD)/views/frc_slice_%.lib: $(SLICE_BUILD)/final.odb flow/frc_slice/views.tcl $(SLICE_COMMON) \
+  constraints/frc_slice.sdc
+	$(call layout,flow/frc_slice/views.tcl,$(SLICE_BUILD)/logs/10_views_$*.log,\
+	  FLOW_SDC_DIR=constraints VIEW_OUT=$(SLICE_BUILD)/views VIEW_CORNER=$*)
 
 $(SLICE_BUILD)/views/frc_slice.lef: $(SLICE_BUILD)/views/frc_slice_SS.lib ;
+
+$(SLICE_BUILD)/views_built/frc_slice_%.lib: $(SLICE_BUILD)/final.odb flow/frc_slice/views.tcl $(SLICE_COMMON)
+	$(call layout,flow/frc_slice/views.tcl,$(SLICE_BUILD)/logs/10_views_built_$*.log,\
+	  VIEW_OUT=$(SLICE_BUILD)/views_built VIEW_CORNER=$*)
+
+$(SLICE_BUILD)/views_built/frc_slice.lef: $(SLICE_BUILD)/views_built/frc_slice_SS.lib ;
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan-frc_slice: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_BUILD)/5_place.odb scripts/check_floorplan.tcl

@@ -6,10 +6,14 @@ TOP_LAYOUT ?= build/peel_frc_pd
 # layout of record was built at 8 threads, the slice's at 4 (SLICE_LAYOUT_THREADS in flow.mk).
 TOP_LAYOUT_THREADS ?= 8
 $(TOP_LAYOUT)/%: LAYOUT_THREADS = $(TOP_LAYOUT_THREADS)
+# The top's layout flows read the slice's views written from the constraints of the layouts
+# (FLOW_SDC_DIR); the hand-off set, the top's views and the checks read those written from the
+# sign-off constraints.
+TOP_LAYOUT_SLICE_VIEW ?= $(SLICE_BUILD)/views_built
 TOP_SLICE_VIEW ?= $(SLICE_BUILD)/views
-TOP_ENV = FLOW_BUILD=$(TOP_LAYOUT) FLOW_VIEW=$(VIEW_DIR) FLOW_NETLIST=$(TOP_NETLIST) SLICE_VIEW=$(TOP_SLICE_VIEW)
+TOP_ENV = FLOW_BUILD=$(TOP_LAYOUT) FLOW_VIEW=$(VIEW_DIR) FLOW_NETLIST=$(TOP_NETLIST) SLICE_VIEW=$(TOP_LAYOUT_SLICE_VIEW)
 TOP_COMMON := flow/common/read_view.tcl flow/common/rc.tcl flow/peel_frc/setup.tcl flow/peel_frc/reports.tcl \
-              constraints/peel_frc.sdc $(VIEW_DIR)/removed.txt $(TOP_SLICE_VIEW)/frc_slice_SS.lib
+              $(FLOW_SDC_DIR)/peel_frc.sdc $(VIEW_DIR)/removed.txt $(TOP_LAYOUT_SLICE_VIEW)/frc_slice_SS.lib
 
 floorplan-peel_frc: $(TOP_LAYOUT)/2_floorplan.odb
 pdn-peel_frc: $(TOP_LAYOUT)/3_pdn.odb

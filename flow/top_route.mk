@@ -3,8 +3,8 @@
 # the slice's final layout into the top's GDS, so it waits for that and for the slice's views.
 TOP_SLICE_GDS ?= $(SLICE_BUILD)/final.gds
 TOP_ROUTE_COMMON := $(LAYOUT_HOOK_FILES) flow/common/read_view.tcl flow/common/rc.tcl flow/peel_frc/setup.tcl flow/peel_frc/reports.tcl \
-                    constraints/peel_frc.sdc $(VIEW_DIR)/removed.txt $(TOP_SLICE_VIEW)/frc_slice.lef \
-                    $(foreach corner,SS TT FF,$(TOP_SLICE_VIEW)/frc_slice_$(corner).lib)
+                    $(FLOW_SDC_DIR)/peel_frc.sdc $(VIEW_DIR)/removed.txt $(TOP_LAYOUT_SLICE_VIEW)/frc_slice.lef \
+                    $(foreach corner,SS TT FF,$(TOP_LAYOUT_SLICE_VIEW)/frc_slice_$(corner).lib)
 
 cts-peel_frc: $(TOP_LAYOUT)/6_cts.odb
 route-peel_frc: $(TOP_LAYOUT)/7_route.odb
@@ -56,8 +56,9 @@ PORT_HOLDS_VIEWS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 define port_holds_session
 	mkdir -p $(PORT_HOLDS)
 	HANDOFF_LEVEL=peel_frc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(TOP_LAYOUT)/8_eco_last.v \
-	HANDOFF_SPEF=$(TOP_LAYOUT)/8_eco_last.spef HANDOFF_BLOCK_LEFS=$(TOP_SLICE_VIEW)/frc_slice.lef \
-	HANDOFF_BLOCK_LIBS=$(TOP_SLICE_VIEW)/frc_slice_$(2).lib HANDOFF_VIEW=$(VIEW_DIR) HANDOFF_REPORT=/dev/null \
+	HANDOFF_SPEF=$(TOP_LAYOUT)/8_eco_last.spef HANDOFF_SDC=$(FLOW_SDC_DIR)/peel_frc.sdc \
+	HANDOFF_BLOCK_LEFS=$(TOP_LAYOUT_SLICE_VIEW)/frc_slice.lef \
+	HANDOFF_BLOCK_LIBS=$(TOP_LAYOUT_SLICE_VIEW)/frc_slice_$(2).lib HANDOFF_VIEW=$(VIEW_DIR) HANDOFF_REPORT=/dev/null \
 	PORT_HOLDS_PHASE=$(3) PORT_HOLDS_CANDIDATES=$(PORT_HOLDS)/candidates.txt PORT_HOLDS_OUT=$@ \
 	  $(PORT_HOLDS_STA) -no_init -no_splash -threads 1 -exit flow/peel_frc/port_holds.tcl > $(@:.txt=.log) 2>&1 \
 	  || { grep -v WARNING $(@:.txt=.log) | tail -20; rm -f $@; exit 1; }
@@ -89,8 +90,9 @@ PORT_HOLDS_SETUP_LIMIT ?= 80
 # $(call port_holds_misses,MODE,CORNER)
 define port_holds_misses
 	HANDOFF_LEVEL=peel_frc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_NETLIST=$(TOP_LAYOUT)/8_eco_ports.v \
-	HANDOFF_SPEF=$(TOP_LAYOUT)/8_eco_ports.spef HANDOFF_BLOCK_LEFS=$(TOP_SLICE_VIEW)/frc_slice.lef \
-	HANDOFF_BLOCK_LIBS=$(TOP_SLICE_VIEW)/frc_slice_$(2).lib HANDOFF_VIEW=$(VIEW_DIR) HANDOFF_REPORT=/dev/null \
+	HANDOFF_SPEF=$(TOP_LAYOUT)/8_eco_ports.spef HANDOFF_SDC=$(FLOW_SDC_DIR)/peel_frc.sdc \
+	HANDOFF_BLOCK_LEFS=$(TOP_LAYOUT_SLICE_VIEW)/frc_slice.lef \
+	HANDOFF_BLOCK_LIBS=$(TOP_LAYOUT_SLICE_VIEW)/frc_slice_$(2).lib HANDOFF_VIEW=$(VIEW_DIR) HANDOFF_REPORT=/dev/null \
 	PORT_HOLDS_PHASE=misses PORT_HOLDS_CANDIDATES=$(PORT_HOLDS)/candidates.txt PORT_HOLDS_OUT=$@ \
 	  $(PORT_HOLDS_STA) -no_init -no_splash -threads 1 -exit flow/peel_frc/port_holds.tcl > $(@:.txt=.log) 2>&1 \
 	  || { grep -v WARNING $(@:.txt=.log) | tail -20; rm -f $@; exit 1; }
@@ -126,8 +128,11 @@ $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.v \
 # Abstract and one Liberty view per corner, each corner in a session of its own.
 views-peel_frc: $(foreach corner,SS TT FF,$(TOP_LAYOUT)/views/peel_frc_$(corner).lib)
 
-$(TOP_LAYOUT)/views/peel_frc_%.lib: $(TOP_LAYOUT)/final.gds flow/peel_frc/views.tcl $(TOP_ROUTE_COMMON)
-	$(call layout,flow/peel_frc/views.tcl,$(TOP_LAYOUT)/logs/views_$*.log,$(TOP_ENV) VIEW_CORNER=$*)
+# The views are timed with the sign-off constraints and the slice's hand-off views.
+$(TOP_LAYOUT)/views/peel_frc_%.lib: $(TOP_LAYOUT)/final.gds flow/peel_frc/views.tcl $(TOP_ROUTE_COMMON) \
+  constraints/peel_frc.sdc $(TOP_SLICE_VIEW)/frc_slice.lef $(TOP_SLICE_VIEW)/frc_slice_%.lib
+	$(call layout,flow/peel_frc/views.tcl,$(TOP_LAYOUT)/logs/views_$*.log,\
+	  $(TOP_ENV) SLICE_VIEW=$(TOP_SLICE_VIEW) FLOW_SDC_DIR=constraints VIEW_CORNER=$*)
 
 $(TOP_LAYOUT)/views/peel_frc.lef: $(TOP_LAYOUT)/views/peel_frc_SS.lib ;
 

@@ -5,7 +5,7 @@ set design $::env(CHECK_DESIGN)
 source flow/$design/setup.tcl
 source flow/common/read_view.tcl
 read_db $::env(CHECK_DB)
-read_sdc constraints/$design.sdc
+read_sdc $::env(FLOW_SDC_DIR)/$design.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set failures 0
 

@@ -14,7 +14,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $::env(FLOW_SDC_DIR)/$design.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 

@@ -6,16 +6,17 @@ set ::env(SDC_NO_DRIVERS) 1
 source flow/frc_slice/setup.tcl
 set stage_in $build/final.odb
 source flow/common/load_stage.tcl
-file mkdir $build/views
+set out $::env(VIEW_OUT)
+file mkdir $out
 
 # PARASITICS
 extract_parasitics -ext_model_file $view/rcx_patterns.rules -for_timing
 
 # TIMING VIEW
-write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $build/views/${design}_$::env(VIEW_CORNER).lib
+write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $out/${design}_$::env(VIEW_CORNER).lib
 
 # ABSTRACT
 # The abstract does not depend on the corner; the slow session writes it.
 if {$::env(VIEW_CORNER) eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }

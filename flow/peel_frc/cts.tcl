@@ -121,7 +121,7 @@ foreach bank_clock $bank_clock_pins {
 # more hold uncertainty than the rest: flat timing reads hold inside a block a few ps worse than
 # its view, and the views will be written again.
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $::env(FLOW_SDC_DIR)/$design.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold 14 [get_pins u_slice*/clk]

@@ -73,7 +73,7 @@ proc load_stage {stage_in} {
     } else {
       read_db $stage_in
     }
-    read_sdc constraints/$design.sdc
+    read_sdc $::env(FLOW_SDC_DIR)/$design.sdc
     unset_case_analysis [get_ports {scan_en test_mode}]
     source flow/common/rc.tcl
     set_dont_use $dont_use
