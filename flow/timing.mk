@@ -138,8 +138,8 @@ timing-selftest: $(VIEW_DIR)/removed.txt
 MEMORY_BUILD ?= $(TIMING_BUILD)/memory
 MEMORY_SDC_frc_slice ?= constraints/frc_slice.sdc
 MEMORY_SDC_peel_frc ?= constraints/peel_frc.sdc
-MEMORY_REPORTS := $(foreach level,frc_slice peel_frc,$(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_CORNERS),$(MEMORY_BUILD)/$(level)_$(mode)_$(corner).rpt)))
+MEMORY_REPORTS := $(foreach level,frc_slice peel_frc,$(foreach mode,func shift,\
+  $(foreach corner,SS TT FF,$(MEMORY_BUILD)/$(level)_$(mode)_$(corner).rpt)))
 
 .PHONY: memory-timing
 memory-timing: $(MEMORY_REPORTS)
