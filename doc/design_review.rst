@@ -579,3 +579,50 @@ fix no run shows to hold yet.
      - Open. The record of each measurement gives the figures.
      - ``make crosstalk-selftest`` (an unlisted miss fails, a listed miss
        that passes fails as stale)
+
+Constraints after release 1.1
+=============================
+
+Two constraints were found weaker than the derivation that the specification
+gives (Timing budgets, Memories). TC-3 is what the mend left. The covering
+runs are the memory reports mem-1.1 and mem-1.1-mended and the sign-off runs
+on the mended constraints (runs/ record: mended constraints).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - TC-1
+     - ``q_valid`` had the quad's 18 ps least input delay at the slice, but
+       it is the pool's own valid register with no gate after it, so it can
+       arrive 10 ps earlier. The slice's hold check and the hold repair of
+       its stages timed its paths 10 ps late.
+     - medium
+     - ``q_valid`` takes the register's 8 ps in the SDC and in the sign-off
+       configuration. No other slice input had the quad's budget.
+     - mem-1.1-mended (+41.0 ps at FF, +51.0 ps under 18 ps); the slice's
+       sign-off on the mended constraints
+   * - TC-2
+     - ``set_timing_derate -cell_delay`` on the memories scales their arcs
+       only, so their 50 ps setup and hold checks took no derate, against
+       the specification's 55 ps.
+     - medium
+     - ``-cell_check -late 1.10`` and ``-cell_check -early 1.10`` at both
+       levels (the early derate scales the hold check, so 0.90 there would
+       shrink it).
+     - mem-1.1-mended (every memory check timed as 55 ps, worst hold +21.3 ps
+       in the slice, +88.3 ps in the top); sign-off at both levels
+   * - TC-3
+     - The layouts of record were built, and their flows still rebuild
+       them, with release 1.1's constraints (``constraints/built``). A
+       layout of the slice from the mended constraints did not close
+       (slice-mend-1 and -2).
+     - low
+     - Open. The layouts meet the mended constraints in sign-off; a layout
+       flow that closes on them is not shown.
+     - runs/ record: mended constraints

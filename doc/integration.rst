@@ -550,7 +550,10 @@ two ``fakeram_256x64`` in the top. The kit gives them a typical view only,
 with no layout.
 
 - Timing through the macros rests on that typical view at every corner,
-  with a 10% derate each way on their cells. Every figure on a path that
+  with a 10% derate in the pessimistic direction on their arcs (read data
+  10% earlier on early paths, 10% later on late ones) and on their setup and
+  hold checks (55 ps for the view's 50 ps), in both modes and at both levels,
+  in the SDC files of the hand-off sets too. Every figure on a path that
   touches a macro is an estimate.
 - The GDS holds each macro as an empty cell of its LEF outline. DRC and LVS
   took them as black boxes with their LEF pins. The chip must merge the real

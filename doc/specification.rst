@@ -70,9 +70,11 @@ Memories
 
 Every macro is single-ported (one read or one write per cycle). The kit has a
 typical-only Liberty view for them, with read data 218 ps after the clock and
-50 ps setup and hold on every input, before the 10% derate that timing applies
-to cells with only a typical view. Timing figures that rest on these views are
-estimates. Every macro has its pins on its left edge on M4.
+50 ps setup and hold on every input. Timing takes 10% off them in the
+pessimistic direction, as for every cell with only a typical view: the read
+data come 10% earlier on early paths and 10% later on late ones, and the setup
+and hold checks are both 10% larger, 55 ps. Timing figures that rest on these
+views are estimates. Every macro has its pins on its left edge on M4.
 
 .. list-table::
    :header-rows: 1
@@ -615,8 +617,17 @@ uncertainty. The wire figures use the router's layer values (M7 about
      - 1,075 ps
      - Wire within one side of the die.
 
-Every macro input needs about 50 ps of hold (55 ps with the derate) at the
-fast corner, with the 8 ps hold uncertainty.
+Every macro input needs 55 ps of hold at the fast corner (the 50 ps check
+with its derate), with the 8 ps hold uncertainty, and 55 ps of setup at the
+slow corner.
+
+At a slice, every functional input leaves a register of the top. At the fast
+corner its clock to output is at least 24 ps and it is clocked up to 15 ps
+before the slice's mean register clock, so its output arrives no earlier than
+9 ps after that clock, and each such input's least input delay is 8 ps. The
+quad's data, tile, quad and mask ports also pass the pool's 6:1 select, at
+least 10 ps more, and take 18 ps. ``q_valid`` is the pool's own valid
+register with no gate after it, so it takes 8 ps.
 
 Crosstalk
 ---------

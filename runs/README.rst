@@ -55,6 +55,13 @@ release-1.1-c       both        efaf992                  clean make   --        
 release-1.1         both        1fd0ca4                  clean make   +20.5     0         +4.8       --           0        8,791         eco_1_1
 xtalk-1             both        ce423e7                  crosstalk    -620.4    --        -120.1     --           --       --            crosstalk
 trial-spacing       frc_slice   09d09b6                  route stage  -432.5    --        -40.1      598          1        --            crosstalk
+mem-1.1             both        769d99d, d5ec3a8         timing only  --        --        +26.3      --           --       --            constraint_mend
+mem-1.1-mended      both        c6c0a57, d5ec3a8         timing only  --        --        +21.3      --           --       --            constraint_mend
+slice-mend-1        frc_slice   c6c0a57                  detailed     -92.9     -0.24     +9.4       24% of die   2,063    14,259        constraint_mend
+slice-mend-2        frc_slice   936636c                  ECO          -195.1    -0.69     +7.3       23% of die   42-159   --            constraint_mend
+mend-signoff        both        0ae54e0                  make         +20.5     0         +4.8       --           0        8,791         constraint_mend
+top-signoff-12      peel_frc    0ae54e0                  sign-off     +20.5     0         +4.8       --           0        8,791         constraint_mend
+slice-signoff-4     frc_slice   0ae54e0                  sign-off     +81.2     0         +7.8       --           0        14,128        constraint_mend
 ==================  ==========  =======================  ===========  ========  ========  =========  ===========  =======  ============  =====================
 
 Area is the design area that the stage reports (cells and macros). The top runs up to top-place-p6
@@ -97,6 +104,15 @@ figures here are the flat block's under the windows reading (setup at SS, hold a
 sign-off reading. Trial-spacing is ``make slice-clock-spacing-trial``, the slice's route stage with
 its clock trunk at three times the spacing; its timing is the slice's windows reading at its route
 stage, and its DRC the router's violations left.
+
+Mended constraints (``runs/constraint_mend.rst``): mem-1.1 and mem-1.1-mended are ``make
+memory-timing`` on release 1.1's layouts with release 1.1's and with the mended constraints; their
+hold figure is the memories' worst hold slack at FF in the slice. Slice-mend-1 and -2 are trial
+layouts of the slice from the mended constraints, not kept: timing at -1's route stage estimate and
+on -2's ECO stage extraction, DRC the router's violations left (for -2 the range of its ECO reroute
+before the run was stopped). Mend-signoff is ``make -j2 signoff`` in the project folder at commit
+0ae54e0, not a clean checkout, whose layouts came out with release 1.1's final DEF; slice-signoff-4
+and top-signoff-12 are its two sign-off runs, on the mended constraints.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option, not by hand. It holds the
 main figures of each level's recorded run, which the record check compares with every later run.

@@ -40,6 +40,18 @@ block misses setup by 620 ps and hold by 259 ps at SS and 120 ps at FF, and 68,6
 nets exceed their noise margin; the slice alone misses too (`runs/crosstalk.rst`). The switching windows
 narrow it by a few picoseconds, and two trials that spaced the slice's clock nets closed nothing. The misses stand in `signoff/crosstalk_misses.txt`.
 
+**Since release 1.1 the constraints are mended, and the layouts are release 1.1's.** At the slice
+`q_valid` takes the register's 8 ps least input delay, not the quad's 18 ps, and at both levels the
+memories' setup and hold checks take the 10% typical-view derate (55 ps, not 50). Release 1.1's
+layouts meet both with margin (runs mem-1.1 and mem-1.1-mended, `runs/constraint_mend.rst`): at FF
+the memories' worst hold slack is +21.3 ps in the slice and +88.3 ps in the top, at SS their worst
+setup slack +68.3 ps and +167.0 ps, and `q_valid`'s worst hold slack in the slice +41.0 ps (+51.0 ps
+under the old budget). No ECO step was needed, so the layouts stay as they were and their flows read
+the constraints that they were built with (`constraints/built`); sign-off, the hand-off set with its
+views, and every check read the mended ones. A layout of the slice from the mended constraints
+(trials slice-mend-1 and -2) did not close and was not kept. On the mended constraints the slice is SIGNOFF PASS again and the
+top SIGNOFF OPEN on the same two 'tool:' IR rows, with the same figures (run mend-signoff).
+
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, hold at FF with 8 ps.
@@ -47,13 +59,17 @@ Figures name the run in `runs/` that made them, and the runs table there gives e
 the slice's figures are those of slice-signoff-3 (commit 286c9bc; the same figures as slice-signoff-1
 and -2 on the same RTL and layout), the top's those of release 1.1: its ECO layout top-eco-1 and its
 whole sign-off run top-signoff-11c (commit 1d5fdce). Release 1.0's top figures (top-final-4,
-top-signoff-3) stand beside them under Release 1.1. "CI" is the clean-checkout CI run named under
+top-signoff-3) stand beside them under Release 1.1. The same layouts were signed off again on the
+mended constraints in run mend-signoff (slice-signoff-4 and top-signoff-12, commit 0ae54e0; see
+Mended constraints after release 1.1), with the same figures. "CI" is the clean-checkout CI run named under
 Building and testing.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Core clock, setup | 1.11 ns at SS | slice +81.2 ps (sign-off); top +20.5 ps (sign-off; release 1.0 +19.2 ps), +38.6 ps (flow), +30.9 ps (one-corner session on the flow's extraction), flat +30.1 ps | slice-signoff-3, top-signoff-11c, top-eco-1 |
 | Hold | at FF | slice +7.8 ps (sign-off); top +4.8 ps (sign-off, as release 1.0), +1.4 ps (flow, two corners in one session), flat +4.65 ps; flat inside the slices +8.2 ps | slice-signoff-3, top-signoff-11c, top-eco-1 |
+| Memories' checks | 50 ps setup and hold with the 10% derate (55 ps), both modes, every corner | met: slice worst setup +68.3 ps at SS, hold +21.3 ps at FF; top +167.0 ps and +88.3 ps | mem-1.1-mended |
+| Slice quad inputs' hold | least input delay 8 ps for `q_valid`, 18 ps for the quad's data | met: `q_valid` +41.0 ps, the quad's data +25.7 ps at FF (slice alone) | mem-1.1-mended |
 | Shift mode | setup and hold at 10 ns | both levels met in sign-off (top hold +4.1 ps at FF); top flat hold +13.67 ps at SS and +4.92 ps at FF | slice-signoff-3, top-signoff-11c, top-eco-1 |
 | Routing, DRC, LVS | no violation | slice 0 router violations, DRC and LVS pass; top routing check passes (0 router violations in every stage), LVS passes, DRC passes on the windows that the command draws (release 1.0's layout also on 336 more in each of two runs with other seeds) | slice-signoff-3, top-signoff-11c, top-drc-seed2/3 |
 | Throughput | at least 1,980 quads per 1,000 cycles | 2,000 on both workload patterns | CI (test=workload) |
@@ -89,7 +105,7 @@ or failing test that asks for it.
 | `models/` | behavioural models of the four SRAM macros |
 | `tb/` | the self-checking top-level testbench, its reference model, the slice-level ready bench, unit and smoke benches in `tb/unit/`, and the four-state reset benches in `tb/reset/` |
 | `murphi/` | the tile-protocol and slice-pipeline models (`make model`) |
-| `constraints/` | one SDC per level, both modes |
+| `constraints/` | one SDC per level, both modes, which sign-off, the hand-off set and the checks read; `constraints/built/` the constraints that the layouts of record were built with, which the layout flows read |
 | `scripts/` | the approved-view set-up script, the floorplan checks, the GDS merge, the bump plan, flat timing and clock reports, the crosstalk extraction, timing, margins and glitch checks, and the own checks of the routed levels in `scripts/checks/` |
 | `flow/` | the layout scripts per level and stage, and their make rules; `flow/eco/` the stages of release 1.1's ECO |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools (see `tools/README.rst`) |
@@ -116,7 +132,8 @@ test`; a plain `make test` runs the same steps one after another and takes about
   of release 1.1's top, release 1.1's unit bench and its mutant self-test, the slice's flow through
   placement with its stage gate, floorplan check and equivalence check, and the early sign-off of
   the slice and both tops. A clean-checkout run of `.ci/run` on commit baf1875, with an empty HOME
-  and only `PATH` in its environment, passed in 12 min 26 s on an otherwise idle machine (11 min
+  and only `PATH` in its environment, passed in 12 min 26 s on an otherwise idle machine (on the tree
+  of 0ae54e0, with the mended constraints, 14 min 15 s beside a sign-off run; 11 min
   32 s on 1fd0ca4, 13 min 33 s on efaf992 while two sign-off runs shared the machine; 14 min 29 s on 1e9d832; 11 min 26 s
   on 38ab6c9 before release 1.1's checks).
 - `make signoff` builds the slice and release 1.0's top from the frozen RTL to GDS, then release
@@ -141,6 +158,10 @@ test`; a plain `make test` runs the same steps one after another and takes about
   first start of top-signoff-3 was killed by the kernel for want of memory while CI and four other
   sign-off runs shared this 48 GB machine. Two whole top runs side by side peaked at 33.6 GB used
   (release-1 beside top-release-1), so at most one other top run fits beside it.
+- `make memory-timing` reports the memories' setup and hold requirements as timed, with their worst
+  slacks, for both levels, modes and corners, and the slice's hold from `q_valid` and the other quad
+  inputs (`scripts/memory_timing.tcl`); `MEMORY_SDC_frc_slice`, `MEMORY_SDC_peel_frc` and
+  `MEMORY_BUILD` give a reading under other constraints.
 - `make slice-feeds` runs the sign-off command's IR check on the slice fed only where the top's
   final M8 straps cross its pins (design review IM-6).
 - `make crosstalk` runs the crosstalk checks on the final layouts as they stand (`flow/crosstalk.mk`):
@@ -175,8 +196,17 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
   spreads a slice's current over the nodes of its pins, at the same bump plan and powers), reads
   0.816% on VDD and 1.064% on VSS (`runs/top_ir_grid.rst`).
 - The memories have no layout in the platform, so the GDS holds them as empty cells and DRC and LVS
-  take them as black boxes; their timing rests on typical-only views with a 10% derate, and power
-  and IR drop count only their Liberty and configured figures.
+  take them as black boxes; their timing rests on typical-only views with a 10% derate on their arcs
+  and on their setup and hold checks, and power and IR drop count only their Liberty and configured
+  figures.
+- The layouts of record were built with release 1.1's constraints, which the layout flows still read
+  (`constraints/built`): their hold repair took `q_valid` at 18 ps and the memories' checks at 50 ps.
+  They meet the mended constraints in sign-off with the margins above. A layout of the slice built
+  from the mended constraints did not close: its first route left 3 shorts that a second router call
+  closed, then 11 memory inputs missed setup by up to 195 ps, their drivers placed east of a pointer
+  bank whose pins face west, and the ECO stage's reroute there did not converge (slice-mend-2,
+  `runs/constraint_mend.rst`). The flow is therefore not shown to close on a rebuild from the
+  mended constraints.
 - The top's margins are thin: setup +20.5 ps at SS and hold +4.8 ps at FF in sign-off (top-signoff-11c; release 1.0 +19.2 ps and +4.8 ps in top-signoff-3). The worst setup paths are inputs of the export and L2 links whose hold cells
   the 0 ps least input delays require (`runs/top_hold_cells.rst`); sign-off's extraction reads up to
   about 10 ps worse than the flow's on those long port wires.
@@ -211,6 +241,42 @@ The items that sign-off still fails stand in `tb/pending` with their figures. Be
 - A rebuild repeats the layouts but not every file's bytes: in release-1 the slice's GDS held the
   same cells, shapes and instances in another cell order, and its two hand-off SDC files two
   derate lines in another order. No check of the flow covers the order; the cause was not traced.
+
+## Mended constraints after release 1.1
+
+The constraints changed after release 1.1, and the design, the layouts and the hand-off files other
+than the SDC files and the views did not (`runs/constraint_mend.rst`, design review TC-1 to TC-3):
+
+- `constraints/frc_slice.sdc` gives `q_valid` the register's 8 ps least input delay, the quad's other
+  inputs keep 18 ps, and `signoff/frc_slice.toml` holds `q_valid` to 8 ps ahead of `q_*`.
+- Both SDC files derate the memories' setup and hold checks by 10% in the pessimistic direction
+  (`-cell_check`), beside their arcs (`-cell_delay`), so every memory check is timed as 55 ps.
+- The layout flows read release 1.1's constraints from `constraints/built`, so make rebuilds the
+  layouts of record: in run mend-signoff (`make -j2 signoff` at commit 0ae54e0) the slice's final
+  DEF, netlist and SPEF, release 1.0's top and the ECO's final DEF came out as release 1.1's.
+- The slice writes its views twice: from those constraints for the top's layout flows
+  (`build/frc_slice/views_built`), and from the mended ones for the hand-off set, the top's views
+  and the top's sign-off (`build/frc_slice/views`). The mended views differ in the arcs that the
+  memories' checks bound, such as the SS view's minimum clock period (1,050.98 ps, 1,045.98 ps
+  before).
+
+Sign-off on the mended constraints, in mend-signoff: the slice SIGNOFF PASS (slice-signoff-4, 29
+passed, the lock and the record compared, setup +81.2 ps at SS and hold +7.8 ps at FF, as in
+slice-signoff-3); release 1.1's top SIGNOFF OPEN (top-signoff-12, 30 passed, open: ir on the two
+'tool:' rows, with the lock, the record (19 of 19), the frozen and the equivalence checks passing;
+setup +20.5 ps at SS, hold +4.8 ps at FF and +4.1 ps in shift mode, power 304.9 mW, as in
+top-signoff-11c). Flat timing gave func setup +30.07 ps at SS and hold +4.65 ps at FF, as before,
+every own check passed, and `make crosstalk` passed on its listed misses. The hand-off sets' SDC files
+carry the mended lines, and their views are the mended ones.
+
+A clean-checkout `make -j2 signoff` of commit d0ea26d (same layout inputs), started beside
+mend-signoff, rebuilt the same final DEF at both levels (slice b3471056..., release 1.0's top
+b9756490..., the ECO a01fc567...) and passed the slice's sign-off (SIGNOFF PASS, 28 passed, no lock
+outside the project folder), but its top sign-off was killed by the kernel for want of memory (a
+19.7 GB process) while mend-signoff's top sign-off shared the machine, so it did not reach its end.
+
+Not run for the mended constraints: a clean-checkout `make signoff`, either level's `--release` run,
+and a layout flow that closes from the mended constraints (TC-3).
 
 ## Release 1.1
 
