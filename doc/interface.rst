@@ -817,9 +817,9 @@ reset pulse lasts at least 3 cycles of its clock, with the clock running.
    * - ``apb_*``
      - ``apb_pready`` is low from the cycle after A2. An access that has not
        completed by the cycle after A1 is abandoned without a response.
-     - CTRL is 0x000000F1. An access whose setup phase is in the first cycle
-       after ``presetn`` rises is served within 16 ``pclk`` cycles, with wait
-       states for CTRL and STATUS too.
+     - CTRL is 0x000000F1. An access whose setup phase is in the first or
+       second cycle after ``presetn`` rises is served within 16 ``pclk``
+       cycles, with wait states for CTRL and STATUS too.
    * - Core ports
      - Unaffected, except that the enables follow CTRL's reset value within
        3 ``clk`` cycles of A3.
